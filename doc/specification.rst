@@ -86,8 +86,10 @@ Minimum reset lengths
     together, in any order.
 
 Sensor samples are accepted from the fourth ``clk`` cycle after ``rst_n``
-rises. Streams should stay idle for the first 8 cycles after release, and a
-stream's first sample after reset must carry ``sol``.
+rises. Streams must stay idle for the first 8 cycles after release, and a
+stream's first sample after reset must carry ``sol``. A map word is lost if
+``rst_n`` is low in any cycle between its profile sample and its output, and
+reports not taken before a core reset are lost.
 
 While a domain is in reset its ports accept nothing: sensor samples and
 ``rpt_ready`` are ignored during ``rst_n``, and ``cfg_req`` is ignored during
@@ -143,7 +145,12 @@ stream's data bits enter registration as 0.
 
 A short profile line simply gives fewer pixels. The columns that it does not
 reach are background for labeling, and the line memories keep older data at
-those addresses. The model holds line memories at zero after reset, so a short
+those addresses. Because valid may drop for any time within a line, the
+labeler learns that a short line has ended only at the next profile ``sol``.
+Its gap work runs then, so the line that follows a short line is not labeled
+and counts as an overrun. A line ends for the overrun rule with its last
+accepted profile sample, and a ``sol`` sample dropped by a queue overflow in
+its own cycle does not start a secondary line. The model holds line memories at zero after reset, so a short
 profile line within the first three lines after reset gives pixels that the
 testbench does not check.
 
@@ -218,7 +225,8 @@ Labeling
 
 A pixel is foreground when its grow flag is set. Foreground pixels that touch
 (8-connectivity, within a line and between consecutive lines) form one region.
-A region is reported only if one of its pixels is a seed. The labeler takes
+A region is reported only if one of its pixels is a seed, truncated regions
+included. The labeler takes
 one pixel per cycle and keeps one label per pixel for the previous line in
 ``u_prev_line``. Label 0 means background, so 255 labels are usable.
 
@@ -231,13 +239,15 @@ Label of a pixel
     and P2 is foreground with another root, the pixel joins two roots. This is
     the only case of a merge, so there is at most one merge per pixel. Two
     foreground neighbours among L, P0 and P1 always have the same root,
-    because they touch each other.
+    because they touch each other. A pixel that finds no free label is stored
+    as background.
 
 Merge
     The smaller label wins. In the same cycle every root map entry equal to
     the loser, every label in the window and every translation stage between
     the table read and the window are rewritten to the winner. The loser is
-    marked as having lost a merge in this line.
+    marked as having lost a merge, and the mark stays until the label is
+    freed.
 
 Translation
     A previous-line label is translated in two steps. ``u_equiv`` gives its
@@ -337,12 +347,14 @@ With v at most 63 and u at most 127, each sum then fits its field, for
 example Suv is at most 16,382 x 127 x 63, under 2^27. At the end of each line
 every touched root is checked. A root whose height (y - f + 1) has reached
 252 or whose area has reached 16,383 is truncated, closed in that gap and
-retired. Its report carries class 3 and the limit bits, and only its area,
-bounds, height and closing line are meaningful.
+retired. Its report carries class 3 and the limit bits, its area as
+min(16,383, A), its bounds, its height y - f + 1 and its closing line y, also
+when a merge within the line passed the limit.
 
 When two roots merge, the loser's record is folded into the winner's with its
 y sums rebased to the earlier of the two first lines, whichever label wins,
-and the merged record keeps that earlier first line. For a record whose first
+and the merged record keeps that earlier first line. Records with the same
+first line are added without rebasing. For a record whose first
 line is d groups of four lines later (d = floor(f_late/4) - floor(f_early/4)):
 Sv += d*A, Svv += 2*d*Sv + d*d*A and Suv += d*Su, all taken from the late
 record before the add. The first lines of two live roots differ by at most 251,
@@ -395,16 +407,22 @@ The class is encased (2) when black, not elongated and fill_ok; otherwise
 dead (1) when dark and not fiber; otherwise sound (0). A truncated region is
 class 3 with all five flags 0.
 
-The lanes are 16 x 16 unsigned multipliers (``kdet_mul_lane``). A blob takes
-48 lane operations: 18 for the three moments (A*Suu 2, Su*Su 4, A*Svv 2,
-Sv*Sv 4, A*Suv 2, Su*Sv 4), 18 for the three squares of D2, M2 and T2 (three
-16-bit limbs each, 6 products per square), 6 for elong * T2*T2, 3 for fill
-(width times height, then two limbs times fill_thr) and 3 for the tone
-products. With ``MUL_LANES`` lanes the initiation interval is
-48 / ``MUL_LANES`` cycles (rounded up), 12 at 4 lanes and 24 at 2. The
-sustained closing rate is therefore 780 / (48 / ``MUL_LANES``) blobs per line,
-65 at 4 lanes and 32 at 2. A burst beyond it waits in the closed vector while
-labels last.
+The lanes are 16 x 16 unsigned multipliers (``kdet_mul_lane``, three register
+stages). The plan budgets 48 lane operations per blob. The schedule needs 45:
+16 for the three moments (A*Suu 2, Su*Su 3 by symmetry, A*Svv 2, Sv*Sv 3,
+A*Suv 2, Su*Sv 4), 18 for the three squares of D2, M2 and T2 (three 16-bit
+limbs each, 6 products per square), 6 for elong * T2*T2, 2 for fill (width
+times height fits one limb) and 3 for the tone products. Each lane takes a
+whole blob and runs a fixed 48-cycle schedule, so with ``MUL_LANES`` lanes the
+initiation interval is 48 / ``MUL_LANES`` cycles, 12 at 4 lanes and 24 at 2,
+and up to ``MUL_LANES`` blobs may be taken back to back. The
+classifier alone sustains 780 / (48 / ``MUL_LANES``) blobs per line, 65 at 4
+lanes and 32 at 2. A label stays in use for about three lines around its
+closing (allocated, closed, read and freed at the next gap), so the labels
+alone sustain at most 85 closings per line, which is below the classifier's
+rate at 6 lanes and leaves no margin at 5. The sustained closing rate is the
+smaller of the two. A burst beyond it waits in the closed vector while labels
+last.
 
 Blob reports
 ------------
@@ -415,8 +433,10 @@ reports off for any time. ``rpt_ready`` is the one input that reaches logic
 before a flop. It feeds the load enables of the output registers directly,
 because a valid/ready port with a registered ready would either repeat a
 report or need a ready latency, and its 4.2 ns budget leaves room for that one
-gate level. While the queue is full the classifier stops, closed
-labels wait, and the report stall status is set.
+gate level. A lane takes a blob only when a place for its report is reserved
+in the queue, so while all places are taken closed labels wait. The report
+stall status is set when a closed record waits while the queue holds 8
+reports.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +474,11 @@ labels wait, and the report stall status is set.
      - height in lines
 
 The order of reports is free. Each report carries its closing line, so the
-testbench compares the reports of each closing line as a set. With the
-classifier keeping up, every report of a gap leaves before the end of the
-next line.
+testbench compares the reports of each closing line as a set. Closed records
+are presented to the classifier within 200 cycles of the last pixel of the
+line, and at the sustained rate with ``rpt_ready`` high every record closed
+in a gap has been read by the end of the next gap, so its label is free from
+then on. The reference model assumes this. Reports themselves may leave later.
 
 Overloads
 ---------

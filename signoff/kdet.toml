@@ -1,0 +1,34 @@
+# KDET sign-off configuration, following the implementation
+include = "signoff/kdet.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kdet/1_synth.v"
+odb = "build/kdet/6_final.odb"
+gds = "build/kdet/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kdet_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kdet_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
