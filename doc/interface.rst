@@ -215,8 +215,9 @@ A transfer is a four-phase handshake on ``reg_clk``.
    For a read, ``cfg_rdata`` is valid from the same edge and stays valid
    while ``cfg_ack`` is high.
 3. The controller drops ``cfg_req``, at any time after ``cfg_ack`` rises.
-4. The block drops ``cfg_ack`` on the first ``reg_clk`` edge that samples
-   ``cfg_req`` low. The next transfer may start once ``cfg_ack`` is low.
+4. The block drops ``cfg_ack`` on the second ``reg_clk`` edge after
+   ``cfg_req`` is low, since ``cfg_req`` passes a port register first. The
+   next transfer may start once ``cfg_ack`` is low.
 
 The block takes about four ``reg_clk`` cycles plus two ``clk`` cycles from
 ``cfg_req`` to ``cfg_ack``, and it may take longer after a reset, because a
@@ -276,7 +277,7 @@ values.
      - ERROR_COUNT
      - RW
      - 0
-     - [15:0] protocol and skew events
+     - [15:0] cycles with a protocol or skew event
    * - 0x10
      - SHIFT
      - RW

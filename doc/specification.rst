@@ -175,10 +175,13 @@ The column shift is a signed read offset. At the step of column x,
 ``u_rgb_line1`` is read at x + s_rgb and ``u_trc_line`` at x + s_trc. A read
 address outside 0 to 511 returns zero without a memory access. The shifts
 range from -8 to +8 (register SHIFT). A delay of W = 10 is the largest
-negative shift plus two, so a read of a delayed memory never meets a write of
-the same address in any cycle, and the read always finds the older line. The
-RTL asserts that no line memory sees a read and a write of one address in
-the same cycle.
+negative shift plus two, so in lines of full length a read of a delayed
+memory never meets a write of the same address, and the read always finds the
+older line. Each step reads before its own writes. After a line shorter than
+about 20 samples the writes still pending from it can meet a read of the next
+line: a read of the address that the previous step is writing then takes that
+step's data from a bypass instead of the memory. The RTL asserts that no line
+memory sees a read and a write of one address in the same cycle.
 
 Gains are 8-bit unsigned numbers with six fractional bits (0x40 is 1.0). Each
 channel value after its gain is ``min(255, (value * gain) >> 6)``. RGB has a
@@ -217,7 +220,7 @@ after a core reset give ``map_data`` = 0.
 The map latency is exactly 10 cycles: the word for a profile sample taken in
 cycle c is at the map port in cycle c+10. A word is lost if ``rst_n`` falls
 before it leaves. The pipeline is port register, skew
-queue, read address, macro read with its capture flop, gains, two fusion
+queue, read address, macro read with its capture flop, gains, three fusion
 stages and the output register.
 
 Labeling
