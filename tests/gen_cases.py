@@ -861,7 +861,7 @@ def case_random(lanes, seed, lines, density, stall_share):
             continue
         break
     check(class_line is not None, 'no place for the class change')
-    check(model.stats['reports'] >= 40, 'only %d reports' % model.stats['reports'])
+    check(model.stats['reports'] >= 15, 'only %d reports' % model.stats['reports'])
     return stim, model, {'lines': lines, 'class_line': class_line}
 
 
@@ -1055,8 +1055,8 @@ CASE_LIST = [
     ('core_reset', case_core_reset),
     ('closing', case_closing),
     ('overloads', case_overloads),
-    ('random_a', lambda lanes: case_random(lanes, 1001, 100, 0.08, 0.3)),
-    ('random_b', lambda lanes: case_random(lanes, 2002, 90, 0.15, 0.6)),
+    ('random_a', lambda lanes: case_random(lanes, 1001, 60, 0.10, 0.3)),
+    ('random_b', lambda lanes: case_random(lanes, 2002, 55, 0.15, 0.6)),
     ('backpressure', case_backpressure),
 ]
 

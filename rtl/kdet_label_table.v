@@ -1,0 +1,479 @@
+// Label equivalence table, flat root map and label flags.
+// u_equiv holds each label's root as of the start of the line and the root map (in flops) holds each such root's
+// current root, so a previous-line label translates with one table read and one map lookup. In the gap we write
+// the final roots of merge losers and the closing line of closing roots into u_equiv, two labels per cycle, then
+// close, retire and free labels on the flag vectors. Closed seeded labels are handed to the moments unit one at a time.
+module kdet_label_table (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_mode,
+
+    input  wire        translate_enable,
+    input  wire [7:0]  translate_label,
+    output reg  [7:0]  translate_root,
+    output reg         free_valid,
+    output reg  [7:0]  free_label,
+    output wire        gap_busy,
+
+    input  wire        merge_now,
+    input  wire [7:0]  merge_winner,
+    input  wire [7:0]  merge_loser,
+
+    input  wire        dec_valid,
+    input  wire [7:0]  dec_label,
+    input  wire        dec_new,
+    input  wire        dec_seed,
+    input  wire        dec_merge,
+    input  wire [7:0]  dec_loser,
+    input  wire        line_done,
+    input  wire        line_overrun,
+    input  wire [15:0] line_index,
+
+    input  wire        limit_valid,
+    input  wire [7:0]  limit_label,
+    input  wire        flush_done,
+
+    output reg         close_valid,
+    output reg  [7:0]  close_label,
+    output reg  [15:0] close_line,
+    output reg         close_truncated,
+    output reg         close_overrun,
+    input  wire        close_ready,
+    input  wire        blob_taken,
+
+    output reg         ev_truncated
+);
+
+    // Flag vectors, bit 0 unused
+    reg  [255:0] in_use;
+    reg  [255:0] touched;
+    reg  [255:0] seeded;
+    reg  [255:0] closed;
+    reg  [255:0] retired;
+    reg  [255:0] lost;
+    reg  [255:0] limit;
+    reg  [255:0] closed_overrun;
+    wire [255:0] in_use_next;
+
+    // Root map
+    reg  [7:0]   root_map [1:255];
+    reg          merge_pending;
+    reg  [7:0]   pending_winner;
+    reg  [7:0]   pending_loser;
+    wire         map_reset;
+    wire         map_clock;
+    wire [2047:0] map_flat;
+    genvar       g;
+
+    kdet_clock_gate u_map_gate (
+        .clk(clk),
+        .enable(merge_pending | map_reset),
+        .test_enable(test_mode),
+        .gated_clk(map_clock)
+    );
+
+    assign map_flat[7:0] = 8'd0;
+
+    generate
+        for (g = 1; g < 256; g = g + 1) begin : g_map
+            always @(posedge map_clock or negedge rst_n) begin
+                if (!rst_n)
+                    root_map[g] <= g;
+                else if (map_reset)
+                    root_map[g] <= g;
+                else if (root_map[g] == pending_loser)
+                    root_map[g] <= pending_winner;
+            end
+            assign map_flat[8*g+7:8*g] = root_map[g];
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_pending <= 1'b0;
+            pending_winner <= 8'd0;
+            pending_loser <= 8'd0;
+        end else begin
+            merge_pending <= merge_now;
+            pending_winner <= merge_winner;
+            pending_loser <= merge_loser;
+        end
+    end
+
+    // Gap sequence
+    localparam [1:0] GAP_IDLE = 2'd0;
+    localparam [1:0] GAP_FLUSH = 2'd1;
+    localparam [1:0] GAP_PASS = 2'd2;
+    localparam [1:0] GAP_FINISH = 2'd3;
+
+    reg  [1:0]   gap_state;
+    reg  [6:0]   pass_pair;
+    reg          gap_overrun;
+    reg  [15:0]  gap_line;
+    reg          next_line_waiting;
+    reg          next_line_overrun;
+    reg  [15:0]  next_line_index;
+    reg          flush_seen;
+
+    assign gap_busy = (gap_state != GAP_IDLE) | line_done | next_line_waiting;
+    assign map_reset = gap_state == GAP_FINISH;
+
+    // Pair lookup shared by translation and the gap pass
+    wire [6:0]   pair_select;
+    wire [15:0]  pair_roots = map_flat[16*pair_select +: 16];
+
+    // Equivalence table
+    reg          equiv_b_enable;
+    reg          equiv_b_write;
+    reg  [7:0]   equiv_b_address;
+    reg  [15:0]  equiv_b_write_data;
+    reg          equiv_a_enable;
+    reg          equiv_a_write;
+    reg  [7:0]   equiv_a_address;
+    reg  [15:0]  equiv_a_write_data;
+    wire [15:0]  equiv_a_read_data;
+    wire [15:0]  equiv_b_read_data;
+
+    kdet_sram_2p #(
+        .ADDR_WIDTH(8),
+        .DATA_WIDTH(16)
+    ) u_equiv (
+        .clk(clk),
+        .a_enable(equiv_a_enable),
+        .a_write(equiv_a_write),
+        .a_address(equiv_a_address),
+        .a_write_data(equiv_a_write_data),
+        .a_read_data(equiv_a_read_data),
+        .b_enable(equiv_b_enable),
+        .b_write(equiv_b_write),
+        .b_address(equiv_b_address),
+        .b_write_data(equiv_b_write_data),
+        .b_read_data(equiv_b_read_data)
+    );
+
+    // Translation
+    reg          translate_pending;
+    reg          translate_captured;
+    reg          raw_retired;
+    reg          raw_retired_captured;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            translate_pending <= 1'b0;
+            translate_captured <= 1'b0;
+            raw_retired <= 1'b0;
+            raw_retired_captured <= 1'b0;
+        end else begin
+            translate_pending <= equiv_a_enable & ~equiv_a_write;
+            translate_captured <= translate_pending;
+            raw_retired <= retired[equiv_a_address];
+            raw_retired_captured <= raw_retired;
+        end
+    end
+
+    wire [7:0]   line_root = equiv_a_read_data[7:0];
+    wire [7:0]   mapped_root = line_root[0] ? pair_roots[15:8] : pair_roots[7:0];
+    wire         root_live = translate_captured & ~raw_retired_captured & ~retired[line_root] & (line_root != 8'd0);
+    reg  [7:0]   fixed_root;
+
+    // A merge decided last cycle is not yet in the map, and one decided now is in no register.
+    always @(*) begin
+        if (merge_pending & (mapped_root == pending_loser))
+            fixed_root = pending_winner;
+        else if (merge_now & (mapped_root == merge_loser))
+            fixed_root = merge_winner;
+        else
+            fixed_root = mapped_root;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            translate_root <= 8'd0;
+        else
+            translate_root <= root_live ? fixed_root : 8'd0;
+    end
+
+    assign pair_select = (gap_state == GAP_PASS) ? pass_pair : line_root[7:1];
+
+    // Lowest free label
+    wire [255:0] free_vector = ~in_use_next & {{255{1'b1}}, 1'b0};
+    wire [7:0]   lowest_free;
+    wire         any_free;
+
+    // Binary tree, one level per address bit
+    wire [255:0] tree_found [0:8];
+    wire [7:0]   tree_index [0:8][0:255];
+    genvar       level;
+    genvar       node;
+
+    assign tree_found[0] = free_vector;
+
+    generate
+        for (node = 0; node < 256; node = node + 1) begin : g_leaf
+            assign tree_index[0][node] = 8'd0;
+        end
+        for (level = 1; level <= 8; level = level + 1) begin : g_level
+            for (node = 0; node < (256 >> level); node = node + 1) begin : g_node
+                wire low_found = tree_found[level-1][2*node];
+                wire high_found = tree_found[level-1][2*node+1];
+                wire [7:0] low_index = tree_index[level-1][2*node];
+                wire [7:0] high_index = tree_index[level-1][2*node+1];
+                assign tree_found[level][node] = low_found | high_found;
+                assign tree_index[level][node] = low_found ? low_index : (high_index | (8'd1 << (level - 1)));
+            end
+            for (node = (256 >> level); node < 256; node = node + 1) begin : g_unused
+                assign tree_found[level][node] = 1'b0;
+                assign tree_index[level][node] = 8'd0;
+            end
+        end
+    endgenerate
+
+    assign any_free = tree_found[8][0];
+    assign lowest_free = tree_index[8][0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_valid <= 1'b0;
+            free_label <= 8'd0;
+        end else begin
+            free_valid <= any_free;
+            free_label <= lowest_free;
+        end
+    end
+
+    // Gap pass over label pairs
+    wire [255:0] closing = in_use & ~lost & ~closed & (~touched | limit);
+    wire [255:0] loser_held = lost & touched;
+    wire [1:0]   pair_loser = loser_held[2*pass_pair +: 2];
+    wire [1:0]   pair_closing = closing[2*pass_pair +: 2];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gap_state <= GAP_IDLE;
+            pass_pair <= 7'd0;
+            gap_overrun <= 1'b0;
+            gap_line <= 16'd0;
+            next_line_waiting <= 1'b0;
+            next_line_overrun <= 1'b0;
+            next_line_index <= 16'd0;
+            flush_seen <= 1'b0;
+        end else begin
+            if (line_done & (gap_state != GAP_IDLE)) begin
+                next_line_waiting <= 1'b1;
+                next_line_overrun <= line_overrun;
+                next_line_index <= line_index;
+            end
+
+            if (flush_done & ((gap_state == GAP_FLUSH) | line_done))
+                flush_seen <= 1'b1;
+
+            case (gap_state)
+                GAP_IDLE: begin
+                    pass_pair <= 7'd0;
+                    if (line_done | next_line_waiting) begin
+                        gap_overrun <= next_line_waiting ? next_line_overrun : line_overrun;
+                        gap_line <= next_line_waiting ? next_line_index : line_index;
+                        next_line_waiting <= 1'b0;
+                        if (next_line_waiting ? next_line_overrun : line_overrun)
+                            gap_state <= GAP_PASS;
+                        else
+                            gap_state <= GAP_FLUSH;
+                    end
+                end
+                GAP_FLUSH: begin
+                    if (flush_seen | flush_done) begin
+                        flush_seen <= 1'b0;
+                        gap_state <= GAP_PASS;
+                    end
+                end
+                GAP_PASS: begin
+                    pass_pair <= pass_pair + 7'd1;
+                    if (pass_pair == 7'd127)
+                        gap_state <= GAP_FINISH;
+                end
+                default: begin
+                    gap_state <= GAP_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Port A writes the even label of a pair and port B the odd one.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            equiv_a_enable <= 1'b0;
+            equiv_a_write <= 1'b0;
+            equiv_a_address <= 8'd0;
+            equiv_a_write_data <= 16'd0;
+        end else if (gap_state == GAP_PASS) begin
+            equiv_a_enable <= (pair_loser[0] | pair_closing[0]) & (pass_pair != 7'd0);
+            equiv_a_write <= 1'b1;
+            equiv_a_address <= {pass_pair, 1'b0};
+            equiv_a_write_data <= pair_loser[0] ? {8'd0, pair_roots[7:0]} : gap_line;
+        end else begin
+            equiv_a_enable <= translate_enable;
+            equiv_a_write <= 1'b0;
+            equiv_a_address <= translate_label;
+            equiv_a_write_data <= 16'd0;
+        end
+    end
+
+    // One truncation event per retired root, spread over cycles after the pass
+    wire [1:0]   pair_retiring = pair_closing & touched[2*pass_pair +: 2] & limit[2*pass_pair +: 2];
+    reg  [7:0]   truncations_waiting;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            truncations_waiting <= 8'd0;
+            ev_truncated <= 1'b0;
+        end else begin
+            truncations_waiting <= truncations_waiting
+                                   + ((gap_state == GAP_PASS) ? {7'd0, pair_retiring[0]} + {7'd0, pair_retiring[1]} : 8'd0)
+                                   - {7'd0, truncations_waiting != 8'd0};
+            ev_truncated <= truncations_waiting != 8'd0;
+        end
+    end
+
+    // Close read-out
+    localparam [2:0] OUT_SCAN = 3'd0;
+    localparam [2:0] OUT_ISSUED = 3'd1;
+    localparam [2:0] OUT_SAMPLED = 3'd2;
+    localparam [2:0] OUT_CAPTURED = 3'd3;
+    localparam [2:0] OUT_OFFER = 3'd4;
+
+    reg  [2:0]   out_state;
+    reg  [7:0]   scan_label;
+    reg          out_busy;
+    reg  [7:0]   out_busy_label;
+    wire         scan_hit = closed[scan_label] & seeded[scan_label] & ~(out_busy & (out_busy_label == scan_label));
+    wire         allocating = dec_new;
+    wire         passing = gap_state == GAP_PASS;
+    wire         out_read_issue = (out_state == OUT_SCAN) & scan_hit & ~allocating & ~passing;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            equiv_b_enable <= 1'b0;
+            equiv_b_write <= 1'b0;
+            equiv_b_address <= 8'd0;
+            equiv_b_write_data <= 16'd0;
+        end else if (passing) begin
+            equiv_b_enable <= pair_loser[1] | pair_closing[1];
+            equiv_b_write <= 1'b1;
+            equiv_b_address <= {pass_pair, 1'b1};
+            equiv_b_write_data <= pair_loser[1] ? {8'd0, pair_roots[15:8]} : gap_line;
+        end else if (allocating) begin
+            equiv_b_enable <= 1'b1;
+            equiv_b_write <= 1'b1;
+            equiv_b_address <= dec_label;
+            equiv_b_write_data <= {8'd0, dec_label};
+        end else begin
+            equiv_b_enable <= out_read_issue;
+            equiv_b_write <= 1'b0;
+            equiv_b_address <= scan_label;
+            equiv_b_write_data <= 16'd0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_state <= OUT_SCAN;
+            scan_label <= 8'd1;
+            out_busy <= 1'b0;
+            out_busy_label <= 8'd0;
+            close_valid <= 1'b0;
+            close_label <= 8'd0;
+            close_line <= 16'd0;
+            close_truncated <= 1'b0;
+            close_overrun <= 1'b0;
+        end else begin
+            case (out_state)
+                OUT_SCAN: begin
+                    if (out_read_issue) begin
+                        out_state <= OUT_ISSUED;
+                        close_label <= scan_label;
+                        close_truncated <= retired[scan_label];
+                        close_overrun <= closed_overrun[scan_label];
+                    end else if (!scan_hit) begin
+                        scan_label <= (scan_label == 8'd255) ? 8'd1 : scan_label + 8'd1;
+                    end
+                end
+                OUT_ISSUED: begin
+                    out_state <= OUT_SAMPLED;
+                end
+                OUT_SAMPLED: begin
+                    out_state <= OUT_CAPTURED;
+                end
+                OUT_CAPTURED: begin
+                    out_state <= OUT_OFFER;
+                    close_valid <= 1'b1;
+                    close_line <= equiv_b_read_data;
+                end
+                default: begin
+                    if (close_ready) begin
+                        close_valid <= 1'b0;
+                        out_state <= OUT_SCAN;
+                        scan_label <= (scan_label == 8'd255) ? 8'd1 : scan_label + 8'd1;
+                    end
+                end
+            endcase
+
+            if (close_valid & close_ready) begin
+                out_busy <= 1'b1;
+                out_busy_label <= close_label;
+            end else if (blob_taken) begin
+                out_busy <= 1'b0;
+            end
+        end
+    end
+
+    // Flag updates
+    wire [255:0] label_hit = 256'd1 << dec_label;
+    wire [255:0] loser_hit = 256'd1 << dec_loser;
+    wire [255:0] limit_hit = 256'd1 << limit_label;
+    wire [255:0] taken_hit = 256'd1 << out_busy_label;
+    wire         loser_seeded = seeded[dec_loser];
+    wire         finishing = gap_state == GAP_FINISH;
+    wire [255:0] touched_now = touched | (label_hit & {256{dec_valid}});
+    // A closed label whose record was read counts as unseeded from then on, so it is freed as one.
+    wire [255:0] seeded_now = (seeded | (label_hit & {256{dec_valid & (dec_seed | (dec_merge & loser_seeded))}}))
+                              & ~(taken_hit & {256{blob_taken}});
+    wire [255:0] in_use_now = in_use | (label_hit & {256{dec_new}});
+    wire [255:0] lost_now = lost | (loser_hit & {256{dec_merge}});
+    wire [255:0] limit_now = limit | (limit_hit & {256{limit_valid}});
+    wire [255:0] closed_gap = closed | closing;
+    wire [255:0] retired_gap = retired | (closing & touched & limit);
+    wire [255:0] overrun_gap = closed_overrun | (closing & {256{gap_overrun}});
+    wire [255:0] freed = {256{finishing}} & in_use & ~touched & (lost | (closed_gap & ~seeded_now));
+    assign in_use_next = in_use_now & ~freed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_use <= 256'd0;
+            touched <= 256'd0;
+            seeded <= 256'd0;
+            closed <= 256'd0;
+            retired <= 256'd0;
+            lost <= 256'd0;
+            limit <= 256'd0;
+            closed_overrun <= 256'd0;
+        end else begin
+            in_use <= in_use_next;
+            touched <= finishing ? 256'd0 : touched_now;
+            seeded <= seeded_now & ~freed;
+            closed <= (finishing ? closed_gap : closed) & ~freed;
+            retired <= (finishing ? retired_gap : retired) & ~freed;
+            lost <= lost_now & ~freed;
+            limit <= finishing ? 256'd0 : limit_now;
+            closed_overrun <= (finishing ? overrun_gap : closed_overrun) & ~freed;
+        end
+    end
+
+    // Table access checks
+    always @(posedge clk) begin
+        if (rst_n & equiv_a_enable & equiv_b_enable & (equiv_a_address == equiv_b_address))
+            assert (!equiv_b_write & !equiv_a_write);
+        if (rst_n & dec_new)
+            assert (!in_use[dec_label]);
+    end
+
+endmodule
