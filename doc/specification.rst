@@ -423,8 +423,12 @@ classifier alone sustains 780 / (48 / ``MUL_LANES``) blobs per line, 65 at 4
 lanes and 32 at 2. A label stays in use for about three lines around its
 closing (allocated, closed, read and freed at the next gap), so the labels
 alone sustain at most 85 closings per line, which is below the classifier's
-rate at 6 lanes and leaves no margin at 5. The sustained closing rate is the
-smaller of the two. A burst beyond it waits in the closed vector while labels
+rate at 6 lanes and leaves no margin at 5. Records are read from the
+single-port moment memories in their spare cycles, and in lines of the
+heaviest merge load (review finding R3) those reads lag, so 15% of the line
+period is kept for them. The sustained closing rate is therefore the smaller
+of 85 and 663 / (48 / ``MUL_LANES``) blobs per line, which is 27 at 2 lanes
+and 55 at 4. A burst beyond it waits in the closed vector while labels
 last.
 
 Blob reports

@@ -19,6 +19,9 @@ AREA_LIMIT = 16383
 RELEASE_QUIET = 8
 WRITE_WINDOW = 200
 GAP_WORK = 200
+# Records may reach the classifier up to one line period after the last pixel,
+# in spare cycles of the moment memories, so class settings changes keep clear of that.
+CLASS_SLACK = 780 - GAP_WORK
 REPORT_QUEUE = 8
 REPORT_LATENCY = 2
 LANE_OPERATIONS = 48
@@ -743,7 +746,7 @@ class Model:
         self._schedule(report)
         self.read_latest[root] = report.start_latest
         if not truncated:
-            self.class_checks.append((report.close_earliest, report.start_latest, self.line_number))
+            self.class_checks.append((report.close_earliest, report.start_latest + CLASS_SLACK, self.line_number))
         self.reports.append(report)
 
     def _schedule(self, report):

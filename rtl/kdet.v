@@ -1,6 +1,6 @@
 // KDET knot detector, top level
 module kdet #(
-    parameter MUL_LANES = 4
+    parameter MUL_LANES = 2
 ) (
     input  wire        clk,
     input  wire        rst_n,

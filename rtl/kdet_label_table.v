@@ -343,12 +343,52 @@ module kdet_label_table (
 
     reg  [2:0]   out_state;
     reg  [7:0]   scan_label;
+    // Two labels can be in the moments unit at once, one staged and one offered to the classifier.
+    // out_busy_label is the older one, taken first.
     reg          out_busy;
     reg  [7:0]   out_busy_label;
-    wire         scan_hit = closed[scan_label] & seeded[scan_label] & ~(out_busy & (out_busy_label == scan_label));
+    reg          out_next_busy;
+    reg  [7:0]   out_next_label;
+    wire         scan_hit = closed[scan_label] & seeded[scan_label] & ~(out_busy & (out_busy_label == scan_label))
+                            & ~(out_next_busy & (out_next_label == scan_label));
+
+    // Lowest closed label waiting for read-out
+    // The scan jumps to it directly, so the read-out keeps pace with the lanes however the labels are spread.
+    wire [255:0] busy_hit = ({255'd0, out_busy} << out_busy_label) | ({255'd0, out_next_busy} << out_next_label);
+    wire [255:0] pending_vector = closed & seeded & ~busy_hit & {{255{1'b1}}, 1'b0};
+    wire [255:0] pending_found [0:8];
+    wire [7:0]   pending_index [0:8][0:255];
+
+    assign pending_found[0] = pending_vector;
+
+    generate
+        for (node = 0; node < 256; node = node + 1) begin : g_pending_leaf
+            assign pending_index[0][node] = 8'd0;
+        end
+        for (level = 1; level <= 8; level = level + 1) begin : g_pending_level
+            for (node = 0; node < (256 >> level); node = node + 1) begin : g_node
+                wire low_found = pending_found[level-1][2*node];
+                wire high_found = pending_found[level-1][2*node+1];
+                wire [7:0] low_index = pending_index[level-1][2*node];
+                wire [7:0] high_index = pending_index[level-1][2*node+1];
+                assign pending_found[level][node] = low_found | high_found;
+                assign pending_index[level][node] = low_found ? low_index : (high_index | (8'd1 << (level - 1)));
+            end
+            for (node = (256 >> level); node < 256; node = node + 1) begin : g_unused
+                assign pending_found[level][node] = 1'b0;
+                assign pending_index[level][node] = 8'd0;
+            end
+        end
+    endgenerate
+
+    wire         any_pending = pending_found[8][0];
+    wire [7:0]   lowest_pending = pending_index[8][0];
     wire         allocating = dec_new;
     wire         passing = gap_state == GAP_PASS;
-    wire         out_read_issue = (out_state == OUT_SCAN) & scan_hit & ~allocating & ~passing;
+    // The pass leaves port B idle on pairs with nothing to write, and the read-out uses those cycles,
+    // so record read-out does not stop for the whole pass.
+    wire         pass_uses_b = passing & (pair_loser[1] | pair_closing[1]);
+    wire         out_read_issue = (out_state == OUT_SCAN) & scan_hit & ~allocating & ~pass_uses_b;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -356,8 +396,8 @@ module kdet_label_table (
             equiv_b_write <= 1'b0;
             equiv_b_address <= 8'd0;
             equiv_b_write_data <= 16'd0;
-        end else if (passing) begin
-            equiv_b_enable <= pair_loser[1] | pair_closing[1];
+        end else if (pass_uses_b) begin
+            equiv_b_enable <= 1'b1;
             equiv_b_write <= 1'b1;
             equiv_b_address <= {pass_pair, 1'b1};
             equiv_b_write_data <= pair_loser[1] ? {8'd0, pair_roots[15:8]} : gap_line;
@@ -380,6 +420,8 @@ module kdet_label_table (
             scan_label <= 8'd1;
             out_busy <= 1'b0;
             out_busy_label <= 8'd0;
+            out_next_busy <= 1'b0;
+            out_next_label <= 8'd0;
             close_valid <= 1'b0;
             close_label <= 8'd0;
             close_line <= 16'd0;
@@ -393,8 +435,8 @@ module kdet_label_table (
                         close_label <= scan_label;
                         close_truncated <= retired[scan_label];
                         close_overrun <= closed_overrun[scan_label];
-                    end else if (!scan_hit) begin
-                        scan_label <= (scan_label == 8'd255) ? 8'd1 : scan_label + 8'd1;
+                    end else if (!scan_hit & any_pending) begin
+                        scan_label <= lowest_pending;
                     end
                 end
                 OUT_ISSUED: begin
@@ -412,16 +454,23 @@ module kdet_label_table (
                     if (close_ready) begin
                         close_valid <= 1'b0;
                         out_state <= OUT_SCAN;
-                        scan_label <= (scan_label == 8'd255) ? 8'd1 : scan_label + 8'd1;
                     end
                 end
             endcase
 
-            if (close_valid & close_ready) begin
-                out_busy <= 1'b1;
-                out_busy_label <= close_label;
-            end else if (blob_taken) begin
-                out_busy <= 1'b0;
+            if (blob_taken) begin
+                out_busy <= out_next_busy | (close_valid & close_ready);
+                out_busy_label <= out_next_busy ? out_next_label : close_label;
+                out_next_busy <= out_next_busy & close_valid & close_ready;
+                out_next_label <= close_label;
+            end else if (close_valid & close_ready) begin
+                if (out_busy) begin
+                    out_next_busy <= 1'b1;
+                    out_next_label <= close_label;
+                end else begin
+                    out_busy <= 1'b1;
+                    out_busy_label <= close_label;
+                end
             end
         end
     end
@@ -443,7 +492,11 @@ module kdet_label_table (
     wire [255:0] closed_gap = closed | closing;
     wire [255:0] retired_gap = retired | (closing & touched & limit);
     wire [255:0] overrun_gap = closed_overrun | (closing & {256{gap_overrun}});
-    wire [255:0] freed = {256{finishing}} & in_use & ~touched & (lost | (closed_gap & ~seeded_now));
+    // A closed root that was not retired is held by no line once its gap has passed, so it is freed as soon
+    // as its record is read. This keeps labels from waiting a whole line for the next gap at the sustained rate.
+    wire [255:0] freed_at_gap = {256{finishing}} & in_use & ~touched & (lost | (closed_gap & ~seeded_now));
+    wire [255:0] freed_at_read = in_use & closed & ~retired & ~seeded & ~touched;
+    wire [255:0] freed = freed_at_gap | freed_at_read;
     assign in_use_next = in_use_now & ~freed;
 
     always @(posedge clk or negedge rst_n) begin

@@ -168,13 +168,13 @@ module kdet_moments (
     reg  [7:1]  token_writeback;
     reg  [7:1]  token_fresh;
     reg  [5:1]  token_forward;
-    reg  [5:1]  token_depth;
+    reg  [1:0]  token_depth [1:5];
     reg  [7:0]  token_label [1:7];
     reg  [RUN_BITS-1:0] token_run [1:5];
 
     // A read issued before a write-back of the same label has reached the macro would see the old record.
     // Such an operation skips the read and takes the write-back's sum instead, which is kept for the
-    // last two write-backs. With more write-backs in between it waits for the memory.
+    // last three write-backs. With more write-backs in between it waits for the memory.
     reg         hazard;
     reg  [2:0]  younger_writebacks;
     integer     t;
@@ -193,7 +193,7 @@ module kdet_moments (
         end
     end
 
-    wire        forward_ok = hazard & (younger_writebacks <= 3'd1);
+    wire        forward_ok = hazard & (younger_writebacks <= 3'd2);
     wire        write_now = token_valid[7] & token_writeback[7];
     wire        head_port = head_reads & ~hazard;
     wire        issue = head_valid & (~hazard | forward_ok) & ~(head_port & write_now);
@@ -238,13 +238,15 @@ module kdet_moments (
         token_writeback <= {token_writeback[6:1], head_writeback};
         token_fresh <= {token_fresh[6:1], head_fresh};
         token_forward <= {token_forward[4:1], hazard};
-        token_depth <= {token_depth[4:1], younger_writebacks[0]};
+        token_depth[1] <= younger_writebacks[1:0];
         token_label[1] <= head_label;
         token_run[1] <= queue_run[queue_head];
         for (stage = 2; stage <= 7; stage = stage + 1)
             token_label[stage] <= token_label[stage-1];
-        for (stage = 2; stage <= 5; stage = stage + 1)
+        for (stage = 2; stage <= 5; stage = stage + 1) begin
             token_run[stage] <= token_run[stage-1];
+            token_depth[stage] <= token_depth[stage-1];
+        end
     end
 
     // Record memories
@@ -381,9 +383,30 @@ module kdet_moments (
     reg          sum_sv_top;
     reg  [191:0] previous_record;
     reg          previous_sv_top;
+    reg  [191:0] earlier_record;
+    reg          earlier_sv_top;
     wire         in_forward = token_forward[5];
-    wire [191:0] forward_record = token_depth[5] ? previous_record : sum_record;
-    wire         forward_sv_top = token_depth[5] ? previous_sv_top : sum_sv_top;
+    reg  [191:0] forward_record;
+    reg          forward_sv_top;
+
+    always @(*) begin
+        case (token_depth[5])
+            2'd0: begin
+                forward_record = sum_record;
+                forward_sv_top = sum_sv_top;
+            end
+            2'd1: begin
+                forward_record = previous_record;
+                forward_sv_top = previous_sv_top;
+            end
+            default: begin
+                forward_record = earlier_record;
+                forward_sv_top = earlier_sv_top;
+            end
+        endcase
+    end
+
+
     wire         in_valid = in_forward | rebased_present;
     wire [191:0] in_value = in_forward ? forward_record : rebased;
     wire         in_sv_top = in_forward ? forward_sv_top : rebased_sv_top;
@@ -459,6 +482,8 @@ module kdet_moments (
         sum_sv_top <= total_sv[20];
         previous_record <= sum_record;
         previous_sv_top <= sum_sv_top;
+        earlier_record <= previous_record;
+        earlier_sv_top <= previous_sv_top;
         sum_shift <= line_group - first_line[7:2];
     end
 
@@ -531,7 +556,18 @@ module kdet_moments (
     wire [191:0] out_read = memory_read_data;
     wire [7:0]   out_height = close_held_line[7:0] - out_read[191:184] + {7'd0, close_held_truncated};
 
-    assign close_ready = ~out_pending & (out_token == 3'd0) & ~blob_valid;
+    // One staged record lets the next read run while the classifier still holds off the current one,
+    // so reads can use the moment memories' spare cycles ahead of time.
+    reg          stage_valid;
+    reg  [191:0] stage_record;
+    reg  [15:0]  stage_line;
+    reg  [7:0]   stage_height;
+    reg          stage_height_limit;
+    reg          stage_area_limit;
+    reg          stage_overrun;
+    wire         stage_move = stage_valid & (~blob_valid | blob_ready);
+
+    assign close_ready = ~out_pending & (out_token == 3'd0) & ~stage_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -555,28 +591,51 @@ module kdet_moments (
         end
     end
 
-    kdet_clock_gate u_blob_gate (
+    wire         stage_clock;
+
+    kdet_clock_gate u_stage_gate (
         .clk(clk),
         .enable(out_token[3]),
+        .test_enable(test_mode),
+        .gated_clk(stage_clock)
+    );
+
+    always @(posedge stage_clock) begin
+        stage_record <= out_read;
+        stage_line <= close_held_line;
+        stage_height <= out_height;
+        stage_height_limit <= close_held_truncated & (out_height >= HEIGHT_LIMIT);
+        stage_area_limit <= close_held_truncated & (out_read[13:0] == AREA_LIMIT);
+        stage_overrun <= close_held_overrun;
+    end
+
+    kdet_clock_gate u_blob_gate (
+        .clk(clk),
+        .enable(stage_move),
         .test_enable(test_mode),
         .gated_clk(blob_clock)
     );
 
     always @(posedge blob_clock) begin
-        blob_record <= out_read;
-        blob_line <= close_held_line;
-        blob_height <= out_height;
-        blob_height_limit <= close_held_truncated & (out_height >= HEIGHT_LIMIT);
-        blob_area_limit <= close_held_truncated & (out_read[13:0] == AREA_LIMIT);
-        blob_overrun <= close_held_overrun;
+        blob_record <= stage_record;
+        blob_line <= stage_line;
+        blob_height <= stage_height;
+        blob_height_limit <= stage_height_limit;
+        blob_area_limit <= stage_area_limit;
+        blob_overrun <= stage_overrun;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            stage_valid <= 1'b0;
             blob_valid <= 1'b0;
             blob_taken <= 1'b0;
         end else begin
             if (out_token[3])
+                stage_valid <= 1'b1;
+            else if (stage_move)
+                stage_valid <= 1'b0;
+            if (stage_move)
                 blob_valid <= 1'b1;
             else if (blob_ready)
                 blob_valid <= 1'b0;

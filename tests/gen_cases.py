@@ -240,9 +240,15 @@ def check(condition, message):
 
 # Cases
 
+def sustained_rate(interval):
+    # The specification's sustained closing rate keeps 15% of the line period for record reads
+    # that wait for the moment memories in lines of heavy merge load.
+    return PERIOD * 85 // 100 // interval
+
+
 def case_workload(lanes):
     interval = -(-kdet_model.LANE_OPERATIONS // lanes)
-    rate = PERIOD // interval
+    rate = sustained_rate(interval)
     largest = min(90, kdet_model.LABELS - 5 - 3 * rate, (kdet_model.PIXELS - 10 - 4 * rate) // 4)
     check(largest >= 8, 'no room for the comb at %d closings a line' % rate)
 
@@ -612,7 +618,7 @@ def case_core_reset(lanes):
 def case_closing(lanes):
     rng = random.Random(606)
     interval = -(-kdet_model.LANE_OPERATIONS // lanes)
-    rate = PERIOD // interval
+    rate = sustained_rate(interval)
     lines = 66
     canvas = Canvas(lines)
     codes = (BLACK, DARK, FIBER)
