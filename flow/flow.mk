@@ -1,0 +1,97 @@
+# kdet flow stages
+
+# Stages follow content, not dates. A key file holds the hash of a stage's
+# inputs and the key of the stage before it, and is rewritten only when the
+# hash changes, so its date moves only with the content.
+
+DESIGN_TOP ?= kdet
+DESIGN_JSON ?= design.json
+MUL_LANES ?= 2
+THREADS ?= 8
+BUILD_DIR ?= build/kdet
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
+ORFS_FLOW ?= /opt/orfs/flow
+SRAM_DIR ?= /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+FLOW_DIR := flow
+FLOW_SDC := constraints/kdet_flow.sdc
+RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+export FLOW_DIR FLOW_SDC BUILD_DIR DESIGN_TOP MUL_LANES THREADS PLATFORM_DIR ORFS_FLOW SRAM_DIR RTL_FILES
+export TMPDIR := /tmp
+
+KEYS := $(BUILD_DIR)/keys
+LOGS := $(BUILD_DIR)/logs
+
+content = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-32)
+
+# Runs a tool with its output in a log, and shows the end of the log on failure.
+run = $(1) > $(LOGS)/$(2).log 2>&1 || { tail -25 $(LOGS)/$(2).log; exit 1; }
+
+COMMON_TCL := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl
+KEY_synth := $(call content,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/synth.tcl)-$(MUL_LANES)
+KEY_floorplan := $(call content,$(COMMON_TCL) $(FLOW_DIR)/floorplan.tcl $(FLOW_SDC) constraints/kdet_func.sdc)-$(KEY_synth)
+KEY_scan := $(call content,$(COMMON_TCL) $(FLOW_DIR)/scan.tcl)-$(KEY_floorplan)
+KEY_pdn := $(call content,$(COMMON_TCL) $(FLOW_DIR)/pdn.tcl)-$(KEY_scan)
+KEY_place := $(call content,$(COMMON_TCL) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl)-$(KEY_pdn)-$(THREADS)
+KEY_cts := $(call content,$(COMMON_TCL) $(FLOW_DIR)/cts.tcl)-$(KEY_place)
+KEY_route := $(call content,$(COMMON_TCL) $(FLOW_DIR)/route.tcl)-$(KEY_cts)
+KEY_picture := $(call content,$(FLOW_DIR)/picture.py)-$(KEY_place)
+
+$(KEYS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(KEY_$*)" ]; then echo "$(KEY_$*)" > $@; fi
+
+.PHONY: FORCE synth floorplan scan pdn place cts route picture ci-flow check-floorplan check-floorplan-selftest clean
+FORCE:
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan: $(BUILD_DIR)/3_scan.odb
+pdn: $(BUILD_DIR)/4_pdn.odb
+place: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/reports/place.png
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/7_route.odb
+
+$(BUILD_DIR)/1_synth.v: $(KEYS)/synth.key
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(LOGS)
+	$(call run,$(YOSYS) -c $(FLOW_DIR)/synth.tcl,1_synth)
+
+$(BUILD_DIR)/2_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD_DIR)/1_synth.v
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/floorplan.tcl,2_floorplan)
+
+$(BUILD_DIR)/3_scan.odb: $(KEYS)/scan.key | $(BUILD_DIR)/2_floorplan.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/scan.tcl,3_scan)
+
+$(BUILD_DIR)/4_pdn.odb: $(KEYS)/pdn.key | $(BUILD_DIR)/3_scan.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/pdn.tcl,4_pdn)
+
+$(BUILD_DIR)/5_place.odb: $(KEYS)/place.key | $(BUILD_DIR)/4_pdn.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/place.tcl,5_place)
+
+$(BUILD_DIR)/reports/place.png: $(KEYS)/picture.key | $(BUILD_DIR)/5_place.odb
+	$(call run,PICTURE_DEF=$(BUILD_DIR)/5_place.def PICTURE=$@ $(KLAYOUT) -zz -r $(FLOW_DIR)/picture.py,5_picture)
+
+$(BUILD_DIR)/6_cts.odb: $(KEYS)/cts.key | $(BUILD_DIR)/5_place.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/cts.tcl,6_cts)
+
+$(BUILD_DIR)/7_route.odb: $(KEYS)/route.key | $(BUILD_DIR)/6_cts.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/route.tcl,7_route)
+
+# CI: the flow through placement, then the floorplan and scan check
+ci-flow: place
+	$(MAKE) check-floorplan check-floorplan-selftest
+
+check-floorplan:
+	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-selftest:
+	$(OPENROAD) -no_splash -exit scripts/check_floorplan_selftest.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,78 @@
+# KDET flow settings, by stage
+
+# Kit views
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]
+set sram_dir [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram"}]
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set site CoreSite
+
+# Synthesis
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+# Utilization counts standard cells over the core less the macro footprints.
+set target_utilization 0.52
+set aspect_ratio 1.6
+# Core margins keep the core on the site and track grids (0.48 x 3.78).
+set core_margin_x 10.08
+set core_margin_y 11.34
+set row_height 3.78
+set site_width 0.48
+# Keep-out in front of a macro's pin edge: one Metal3 track for each quarter
+# of its active pins (half turn each way, Metal3 and Metal5 both run along
+# the edge), and never less than the minimum.
+set pin_halo_minimum 20.0
+set tie_fanout 8
+set side_halo 10.0
+set macro_orientations {R0 MX}
+set minimum_row_piece 20.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Routing tracks
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+# Every fourth Metal5 track is kept for the chip. Counting Metal5 tracks
+# from the bottom core edge (index 0, on a row boundary), the reserved ones
+# are those with index 4n+2, so the narrow Metal5 straps sit centred on
+# index 4n and every ninth period of 1.68 um meets a row boundary.
+set reserved_layer Metal5
+set reserved_period 4
+set reserved_phase 2
+set reserved_width 0.20
+
+# Power grid
+set rail_width 0.44
+set metal4_strap_width 1.2
+set metal5_strap_width 1.0
+set metal5_strap_period 18
+set topmetal1_strap_width 4.0
+set topmetal1_strap_pitch 75.6
+
+# Placement
+set place_density_margin 0.10
+set padding_sites 1
+set padding_min_signal_pins 5
+
+# Routing layers: signals and clocks end at TopMetal1, TopMetal2 is the chip's.
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set clock_min_layer Metal4
+set clock_max_layer Metal5
+
+# Clock tree
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# Timing repair
+set setup_slack_margin 0.0
+set hold_slack_margin 0.03
