@@ -550,3 +550,104 @@ The macros total 0.877 mm². Their clock-to-output at the slow corner is up to
 6.56 ns, so every read port is captured by a flop at the macro with no logic
 in between (``kdet_sram_2p``, ``kdet_sram_1p``). BIST inputs are tied
 inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Size
+----
+
+``MUL_LANES`` is the sizing parameter. The first synthesis of the whole
+design (``make synth``, counted per unit without the buffers that ABC
+inserts) gave 87,072 cells at 4 lanes and 74,183 at 2, so ``MUL_LANES`` is 2,
+the value nearest the planned 32,000. The per-unit counts are recorded in the
+run records. The planned size does not hold, and the specification corrects
+it to about 74,000 cells for three reasons.
+
+* The label table takes about 33,000 cells rather than 9,000. The root map
+  with its rewrite on every merge is about 11,500 of them (2,040 flops, 255
+  compare-and-rewrite circuits and the shared pair lookup). The flag vectors
+  with their update logic and the two 256-entry priority encoders (lowest
+  free label, lowest closed label) make up most of the rest.
+* The moments unit takes about 16,600 cells rather than 6,000, because a
+  192-bit record is held at each stage of the read-modify-write pipeline and
+  the rebasing stage has its own multipliers.
+* A multiplier lane with its schedule and accumulators takes about 5,200
+  cells rather than 4,500.
+
+The locked planned size of 64,000 cells is twice the statement of work's
+estimate of 32,000. The measured 74,183 lies within the 1.5 times that the
+size check allows of the locked figure.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the netlist that enters placement
+over the core area less the macros' footprints, and it starts at 52%. The
+core area is therefore the macro area plus the cell area divided by 0.52,
+and the core is a rectangle of 1.6:1, east-west. The flow computes it from
+the netlist after scan replacement. At 2 lanes the cell area is 1.352 mm²,
+so the core is 0.8775 + 1.352 / 0.52 = 3.478 mm², or 2359.20 x 1474.20 um
+on the site and row grids, and the die is 2379.36 x 1496.88 um.
+
+The macros stand in four rows round two streets that run west to east, as
+the plan arranges them. The RGB line memories are in the top row (R0, pins
+facing down into street A). The tracheid, previous-line and equivalence
+memories are back to back with ``u_moment2`` in the middle (MX facing up into
+street A, R0 facing down into street B), and ``u_moment0`` and ``u_moment1``
+are in the bottom row (MX, facing up into street B). Street A holds input,
+registration, fusion and the labeler, and street B the moments unit, the
+classifier and the report output. Each street's height follows from the
+cell area of its units at the target density. Every macro has a keep-out of
+20 um in front of its pin edge (one Metal3 track for each quarter of its
+active pins, at least 20 um) and 10 um on the other sides. The east ends of
+the macro rows are open for the classifier and for routes between the
+streets.
+
+Pins are placed by edge: sensor inputs, ``clk`` and ``rst_n`` on the west,
+defect map and reports on the east, the register port with ``reg_clk`` and
+``reg_rst_n`` on the north and the test ports on the south.
+
+Manufacturability rules and power
+---------------------------------
+
+Padding
+    Every flop, latch, clock gate and cell with five or more signal pins gets
+    one site (0.48 um) of placement padding on each side. Signal pins are
+    counted and supply pins are not, because with supply pins every flop and
+    clock gate would already have five and the rule's naming of them would
+    be empty (review finding R10). The flow generates the master list from
+    the slow Liberty file by this rule. It holds 23 masters.
+
+Reserved Metal5 tracks
+    The flow lays Metal5 tracks at the technology LEF's pitch of 0.42 um.
+    Counting them from the bottom core edge (index 0 on a row boundary), the
+    tracks with index 4n+2 are reserved, 927 tracks at y = 0.42 + 1.68 n um
+    in core coordinates, blocked for routing over the whole outline. Every
+    ninth period of 1.68 um meets a row boundary.
+
+Power grid
+    Metal1 rails, Metal4 stripes under each TopMetal1 strap, narrow Metal5
+    straps (1.0 um, centred on track index 4n, so never on a reserved track)
+    and TopMetal1 straps of 4.0 um at a pitch of 75.6 um, which carry the
+    current. Rails join the TopMetal1 straps through the Metal4 stripes and
+    Metal5 straps, never by a direct stack, because one rail in four lies
+    under a reserved track. Each SRAM has a macro grid of Metal5 straps over
+    its Metal4 supply pins. The block's supply pins are its TopMetal1 straps.
+
+IR drop
+    The block is one level, so the whole 3% is its own. It is fed where the
+    chip's TopMetal2 straps cross the block's TopMetal1 straps. The chip's
+    TopMetal2 straps run east-west at a pitch of 151.2 um, so each TopMetal1
+    strap has a feed point every 151.2 um.
+
+Clock routing
+    Clock nets above the leaf level carry a non-default rule of double
+    spacing and route on Metal4 and Metal5 only.
+
+Test
+----
+
+Full scan with eight chains: chains 0 to 6 on ``clk`` (about 1,990 flops
+each at 4 lanes) and chain 7 on ``reg_clk``. Chains are stitched by location
+after global placement, and each synchronizer's first stage is followed in
+its chain by its own second stage, so no chain ends on a first stage. Clock
+gates use ``sg13g2_slgcp_1`` with the test enable driven by ``test_mode``,
+and ``test_mode`` also drives the reset synchronizers' bypass.

@@ -126,10 +126,12 @@ module kdet_classifier #(
             wire take = accept & lane_grant[lane];
 
             // lane sequencer
+            // The last cycle is decoded a cycle ahead into its own flop, because it
+            // reaches the dispatch of every lane and the report queue.
             reg       busy;
             reg [5:0] phase;
+            reg       last;
 
-            wire last = busy & (phase == PHASE_LAST);
             assign lane_busy[lane] = busy;
             assign lane_last[lane] = last;
 
@@ -144,6 +146,13 @@ module kdet_classifier #(
                     busy <= ~last;
                     phase <= phase + 6'd1;
                 end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    last <= 1'b0;
+                else
+                    last <= busy & (phase == PHASE_LAST - 6'd1);
             end
 
             // blob record and class settings

@@ -53,7 +53,9 @@ module kdet_label_table (
     reg  [255:0] lost;
     reg  [255:0] limit;
     reg  [255:0] closed_overrun;
+    wire [255:0] in_use_now;
     wire [255:0] in_use_next;
+    wire [255:0] limit_now;
 
     // Root map
     reg  [7:0]   root_map [1:255];
@@ -107,6 +109,7 @@ module kdet_label_table (
     localparam [1:0] GAP_FINISH = 2'd3;
 
     reg  [1:0]   gap_state;
+    reg          passing;
     reg  [6:0]   pass_pair;
     reg          gap_overrun;
     reg  [15:0]  gap_line;
@@ -193,10 +196,12 @@ module kdet_label_table (
             translate_root <= root_live ? fixed_root : 8'd0;
     end
 
-    assign pair_select = (gap_state == GAP_PASS) ? pass_pair : line_root[7:1];
+    assign pair_select = passing ? pass_pair : line_root[7:1];
 
     // Lowest free label
-    wire [255:0] free_vector = ~in_use_next & {{255{1'b1}}, 1'b0};
+    // The tree reads the registered in_use with this cycle's allocation added, so a freed label is
+    // offered one cycle later. This keeps the merge and free logic out of the tree's path.
+    wire [255:0] free_vector = ~in_use_now & {{255{1'b1}}, 1'b0};
     wire [7:0]   lowest_free;
     wire         any_free;
 
@@ -244,12 +249,34 @@ module kdet_label_table (
     // Gap pass over label pairs
     wire [255:0] closing = in_use & ~lost & ~closed & (~touched | limit);
     wire [255:0] loser_held = lost & touched;
-    wire [1:0]   pair_loser = loser_held[2*pass_pair +: 2];
-    wire [1:0]   pair_closing = closing[2*pass_pair +: 2];
+    reg  [1:0]   pair_loser;
+    reg  [1:0]   pair_closing;
+    reg  [1:0]   pair_retiring;
+
+    // Pair flags, one pair ahead
+    // The flags of the pair passed next are looked up a cycle early, so the port writes and the read-out
+    // decision start from flops. The flags do not change in the pass, because no pixel is decided then and
+    // flush_done follows the line's last limit_valid.
+    wire [255:0] closing_ahead = in_use & ~lost & ~closed & (~touched | limit_now);
+    wire [255:0] retiring_ahead = touched & limit_now;
+    wire [6:0]   ahead_pair = passing ? pass_pair + 7'd1 : 7'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_loser <= 2'd0;
+            pair_closing <= 2'd0;
+            pair_retiring <= 2'd0;
+        end else begin
+            pair_loser <= loser_held[2*ahead_pair +: 2];
+            pair_closing <= closing_ahead[2*ahead_pair +: 2];
+            pair_retiring <= closing_ahead[2*ahead_pair +: 2] & retiring_ahead[2*ahead_pair +: 2];
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gap_state <= GAP_IDLE;
+            passing <= 1'b0;
             pass_pair <= 7'd0;
             gap_overrun <= 1'b0;
             gap_line <= 16'd0;
@@ -274,6 +301,7 @@ module kdet_label_table (
                         gap_overrun <= next_line_waiting ? next_line_overrun : line_overrun;
                         gap_line <= next_line_waiting ? next_line_index : line_index;
                         next_line_waiting <= 1'b0;
+                        passing <= next_line_waiting ? next_line_overrun : line_overrun;
                         if (next_line_waiting ? next_line_overrun : line_overrun)
                             gap_state <= GAP_PASS;
                         else
@@ -283,13 +311,16 @@ module kdet_label_table (
                 GAP_FLUSH: begin
                     if (flush_seen | flush_done) begin
                         flush_seen <= 1'b0;
+                        passing <= 1'b1;
                         gap_state <= GAP_PASS;
                     end
                 end
                 GAP_PASS: begin
                     pass_pair <= pass_pair + 7'd1;
-                    if (pass_pair == 7'd127)
+                    if (pass_pair == 7'd127) begin
+                        passing <= 1'b0;
                         gap_state <= GAP_FINISH;
+                    end
                 end
                 default: begin
                     gap_state <= GAP_IDLE;
@@ -305,7 +336,7 @@ module kdet_label_table (
             equiv_a_write <= 1'b0;
             equiv_a_address <= 8'd0;
             equiv_a_write_data <= 16'd0;
-        end else if (gap_state == GAP_PASS) begin
+        end else if (passing) begin
             equiv_a_enable <= (pair_loser[0] | pair_closing[0]) & (pass_pair != 7'd0);
             equiv_a_write <= 1'b1;
             equiv_a_address <= {pass_pair, 1'b0};
@@ -319,7 +350,6 @@ module kdet_label_table (
     end
 
     // One truncation event per retired root, spread over cycles after the pass
-    wire [1:0]   pair_retiring = pair_closing & touched[2*pass_pair +: 2] & limit[2*pass_pair +: 2];
     reg  [7:0]   truncations_waiting;
 
     always @(posedge clk or negedge rst_n) begin
@@ -328,7 +358,7 @@ module kdet_label_table (
             ev_truncated <= 1'b0;
         end else begin
             truncations_waiting <= truncations_waiting
-                                   + ((gap_state == GAP_PASS) ? {7'd0, pair_retiring[0]} + {7'd0, pair_retiring[1]} : 8'd0)
+                                   + (passing ? {7'd0, pair_retiring[0]} + {7'd0, pair_retiring[1]} : 8'd0)
                                    - {7'd0, truncations_waiting != 8'd0};
             ev_truncated <= truncations_waiting != 8'd0;
         end
@@ -384,7 +414,6 @@ module kdet_label_table (
     wire         any_pending = pending_found[8][0];
     wire [7:0]   lowest_pending = pending_index[8][0];
     wire         allocating = dec_new;
-    wire         passing = gap_state == GAP_PASS;
     // The pass leaves port B idle on pairs with nothing to write, and the read-out uses those cycles,
     // so record read-out does not stop for the whole pass.
     wire         pass_uses_b = passing & (pair_loser[1] | pair_closing[1]);
@@ -484,17 +513,19 @@ module kdet_label_table (
     wire         finishing = gap_state == GAP_FINISH;
     wire [255:0] touched_now = touched | (label_hit & {256{dec_valid}});
     // A closed label whose record was read counts as unseeded from then on, so it is freed as one.
+    wire [255:0] seeded_kept = seeded & ~(taken_hit & {256{blob_taken}});
     wire [255:0] seeded_now = (seeded | (label_hit & {256{dec_valid & (dec_seed | (dec_merge & loser_seeded))}}))
                               & ~(taken_hit & {256{blob_taken}});
-    wire [255:0] in_use_now = in_use | (label_hit & {256{dec_new}});
+    assign in_use_now = in_use | (label_hit & {256{dec_new}});
     wire [255:0] lost_now = lost | (loser_hit & {256{dec_merge}});
-    wire [255:0] limit_now = limit | (limit_hit & {256{limit_valid}});
+    assign limit_now = limit | (limit_hit & {256{limit_valid}});
     wire [255:0] closed_gap = closed | closing;
     wire [255:0] retired_gap = retired | (closing & touched & limit);
     wire [255:0] overrun_gap = closed_overrun | (closing & {256{gap_overrun}});
     // A closed root that was not retired is held by no line once its gap has passed, so it is freed as soon
     // as its record is read. This keeps labels from waiting a whole line for the next gap at the sustained rate.
-    wire [255:0] freed_at_gap = {256{finishing}} & in_use & ~touched & (lost | (closed_gap & ~seeded_now));
+    // No pixel is decided in the finishing cycle, so the seeds set by decisions can be left out here.
+    wire [255:0] freed_at_gap = {256{finishing}} & in_use & ~touched & (lost | (closed_gap & ~seeded_kept));
     wire [255:0] freed_at_read = in_use & closed & ~retired & ~seeded & ~touched;
     wire [255:0] freed = freed_at_gap | freed_at_read;
     assign in_use_next = in_use_now & ~freed;

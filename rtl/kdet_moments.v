@@ -314,8 +314,10 @@ module kdet_moments (
 
     // Rebase to the current line
     wire [5:0]   line_group = line_y[7:2];
+    // The read data goes into the rebase ungated. A token that did not read
+    // has in_present low, and the accumulate stage never uses its rebased record.
     wire         in_record = ~(token_writeback[3] & token_fresh[3]) & ~token_forward[3];
-    wire [191:0] stored = in_record ? memory_read_data : 192'd0;
+    wire [191:0] stored = memory_read_data;
     wire [5:0]   in_shift = line_group - stored[191:186];
     wire         in_clock;
     reg  [191:0] in_record_q;
@@ -349,7 +351,6 @@ module kdet_moments (
     wire         rebased_clock;
     reg  [191:0] rebased;
     reg          rebased_sv_top;
-    reg          rebased_present;
 
     kdet_clock_gate u_rebased_gate (
         .clk(clk),
@@ -361,7 +362,23 @@ module kdet_moments (
     always @(posedge rebased_clock) begin
         rebased <= {in_record_q[191:134], in_suv, in_svv, in_sv[19:0], in_record_q[60:0]};
         rebased_sv_top <= in_sv[20];
-        rebased_present <= in_present;
+    end
+
+    // Accumulate operand picks
+    // The source of the accumulate stage's input is decoded a stage ahead into
+    // one-hot flops, so the wide selection is a single AND-OR level.
+    reg          pick_sum;
+    reg          pick_previous;
+    reg          pick_earlier;
+    reg          pick_rebased;
+    reg          in_valid;
+
+    always @(posedge clk) begin
+        pick_sum <= token_forward[4] & (token_depth[4] == 2'd0);
+        pick_previous <= token_forward[4] & (token_depth[4] == 2'd1);
+        pick_earlier <= token_forward[4] & token_depth[4][1];
+        pick_rebased <= ~token_forward[4] & in_present;
+        in_valid <= token_forward[4] | in_present;
     end
 
     // Record accumulator and write-back sum
@@ -385,41 +402,26 @@ module kdet_moments (
     reg          previous_sv_top;
     reg  [191:0] earlier_record;
     reg          earlier_sv_top;
-    wire         in_forward = token_forward[5];
-    reg  [191:0] forward_record;
-    reg          forward_sv_top;
-
-    always @(*) begin
-        case (token_depth[5])
-            2'd0: begin
-                forward_record = sum_record;
-                forward_sv_top = sum_sv_top;
-            end
-            2'd1: begin
-                forward_record = previous_record;
-                forward_sv_top = previous_sv_top;
-            end
-            default: begin
-                forward_record = earlier_record;
-                forward_sv_top = earlier_sv_top;
-            end
-        endcase
-    end
-
-
-    wire         in_valid = in_forward | rebased_present;
-    wire [191:0] in_value = in_forward ? forward_record : rebased;
-    wire         in_sv_top = in_forward ? forward_sv_top : rebased_sv_top;
+    wire [191:0] in_term = ({192{pick_sum}} & sum_record) | ({192{pick_previous}} & previous_record) |
+                           ({192{pick_earlier}} & earlier_record) | ({192{pick_rebased}} & rebased);
+    wire         in_sv_top = (pick_sum & sum_sv_top) | (pick_previous & previous_sv_top) |
+                             (pick_earlier & earlier_sv_top) | (pick_rebased & rebased_sv_top);
     wire [191:0] acc_term = acc_valid ? acc_record : 192'd0;
-    wire [191:0] in_term = in_valid ? in_value : 192'd0;
     wire [7:0]   line_low = line_y[7:0];
-    wire [7:0]   in_age = line_low - in_value[191:184];
-    wire [7:0]   acc_age = line_low - acc_record[191:184];
-    wire [7:0]   in_first_age = in_valid ? in_age : 8'd0;
-    wire [7:0]   acc_first_age = acc_valid ? acc_age : 8'd0;
-    wire [7:0]   first_age = (in_first_age > acc_first_age) ? in_first_age : acc_first_age;
-    wire [7:0]   first_line = line_low - first_age;
-    wire [7:0]   in_xmin = in_valid ? in_value[175:168] : 8'hff;
+
+    // first line of the sum
+    // Both candidates and their shifts are formed side by side, and the age
+    // compare only picks one of them.
+    wire [7:0]   in_first_line = in_valid ? in_term[191:184] : line_low;
+    wire [7:0]   acc_first_line = acc_valid ? acc_record[191:184] : line_low;
+    wire [7:0]   in_first_age = line_low - in_first_line;
+    wire [7:0]   acc_first_age = line_low - acc_first_line;
+    wire         in_older = in_first_age > acc_first_age;
+    wire [7:0]   first_age = in_older ? in_first_age : acc_first_age;
+    wire [7:0]   first_line = in_older ? in_first_line : acc_first_line;
+    wire [5:0]   in_first_shift = line_group - in_first_line[7:2];
+    wire [5:0]   acc_first_shift = line_group - acc_first_line[7:2];
+    wire [7:0]   in_xmin = in_valid ? in_term[175:168] : 8'hff;
     wire [7:0]   acc_xmin = acc_valid ? acc_record[175:168] : 8'hff;
     wire [7:0]   run_xmin_term = sum_now ? sum_run_xmin : 8'hff;
     wire [7:0]   run_xmax_term = sum_now ? sum_run_xmax : 8'd0;
@@ -432,7 +434,7 @@ module kdet_moments (
     wire [13:0]  total_area = (area_sum > {2'd0, AREA_LIMIT}) ? AREA_LIMIT : area_sum[13:0];
     wire [20:0]  total_su = in_term[34:14] + acc_term[34:14] + (sum_now ? {5'd0, sum_run_su} : 21'd0);
     wire [25:0]  total_suu = in_term[60:35] + acc_term[60:35] + (sum_now ? {5'd0, sum_run_suu} : 26'd0);
-    wire [20:0]  in_sv_term = in_valid ? {in_sv_top, in_value[80:61]} : 21'd0;
+    wire [20:0]  in_sv_term = {in_sv_top, in_term[80:61]};
     wire [20:0]  acc_sv_term = acc_valid ? {acc_sv_top, acc_record[80:61]} : 21'd0;
     wire [20:0]  total_sv = in_sv_term + acc_sv_term;
     wire [25:0]  total_svv = in_term[106:81] + acc_term[106:81];
@@ -484,7 +486,7 @@ module kdet_moments (
         previous_sv_top <= sum_sv_top;
         earlier_record <= previous_record;
         earlier_sv_top <= previous_sv_top;
-        sum_shift <= line_group - first_line[7:2];
+        sum_shift <= in_older ? in_first_shift : acc_first_shift;
     end
 
     always @(posedge clk or negedge rst_n) begin

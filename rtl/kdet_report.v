@@ -25,16 +25,19 @@ module kdet_report (
 
     wire [64*DEPTH-1:0] entries;
     reg [2:0]  write_pointer;
+    reg        write_lap;
     reg [2:0]  read_pointer;
-    reg [2:0]  count;
+    reg        read_lap;
     reg [3:0]  credits;
 
-    wire buffered = (count != 3'd0);
-    wire queue_full = rpt_valid & (count == DEPTH);
+    // The lap bits tell a full buffer from an empty one, so no count is kept.
+    wire same_place = (write_pointer == read_pointer);
+    wire buffered = ~same_place | (write_lap != read_lap);
+    wire queue_full = rpt_valid & same_place & (write_lap != read_lap);
 
-    // rpt_ready reaches only these enables, the read side and the counters
+    // rpt_ready reaches only the port clock gate, the credit selects and the
+    // taken event. Everything loaded through the gate is computed from flops.
     wire port_load = ~rpt_valid | rpt_ready;
-    wire pop = port_load & buffered;
     wire taken = rpt_valid & rpt_ready;
 
     // buffer write side
@@ -62,35 +65,51 @@ module kdet_report (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 3'd0;
-            read_pointer <= 3'd0;
-            count <= 3'd0;
-        end else begin
-            if (report_push)
-                write_pointer <= (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
-            if (pop)
-                read_pointer <= (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
-            count <= count + {2'd0, report_push} - {2'd0, pop};
+            write_lap <= 1'b0;
+        end else if (report_push) begin
+            write_pointer <= (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+            if (write_pointer == DEPTH - 1)
+                write_lap <= ~write_lap;
         end
     end
 
-    // output register
-    always @(posedge clk or negedge rst_n) begin
+    // output register and read side
+    wire port_clk;
+
+    kdet_clock_gate u_port_gate (
+        .clk(clk),
+        .enable(port_load),
+        .test_enable(test_mode),
+        .gated_clk(port_clk)
+    );
+
+    always @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
             rpt_valid <= 1'b0;
             rpt_data <= 64'd0;
-        end else if (port_load) begin
+            read_pointer <= 3'd0;
+            read_lap <= 1'b0;
+        end else begin
             rpt_valid <= buffered;
-            if (buffered)
+            if (buffered) begin
                 rpt_data <= entries[64*read_pointer +: 64];
+                read_pointer <= (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+                if (read_pointer == DEPTH - 1)
+                    read_lap <= ~read_lap;
+            end
         end
     end
 
     // free places, counting blobs still in the classifier
+    // Both sums are formed ahead, so rpt_ready only picks one of them.
+    wire [3:0] credits_reserved = credits - {3'd0, report_reserve};
+    wire [3:0] credits_if_ready = credits_reserved + {3'd0, rpt_valid};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             credits <= 4'd8;
         else
-            credits <= credits - {3'd0, report_reserve} + {3'd0, taken};
+            credits <= rpt_ready ? credits_if_ready : credits_reserved;
     end
 
     assign report_room = (credits != 4'd0);
