@@ -645,9 +645,13 @@ Clock routing
 Test
 ----
 
-Full scan with eight chains: chains 0 to 6 on ``clk`` (about 1,990 flops
-each at 4 lanes) and chain 7 on ``reg_clk``. Chains are stitched by location
+Full scan with eight chains: chains 0 to 6 on ``clk``, balanced within one flop,
+and chain 7 on ``reg_clk``. Chains are stitched by location
 after global placement, and each synchronizer's first stage is followed in
 its chain by its own second stage, so no chain ends on a first stage. Clock
 gates use ``sg13g2_slgcp_1`` with the test enable driven by ``test_mode``,
 and ``test_mode`` also drives the reset synchronizers' bypass.
+
+The scan inputs and outputs of chains 0 to 6 have 2 ns each way against
+``clk``, and those of chain 7 have 10 ns against ``reg_clk``, in both modes.
+In scan shift the functional ports keep their functional budgets.

@@ -51,11 +51,46 @@ global_placement -density $density -routability_driven
 # Electrical repair
 estimate_parasitics -placement
 repair_design
+
+# Reset distribution
+# repair_timing leaves recovery checks alone, so the buffers that
+# repair_design hung on the two reset nets stay weak. Every buffer between a
+# reset synchronizer and the RESET_B pins is sized up here instead.
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set pending {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "RESET_B" && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+}
+set visited [dict create]
+set resized 0
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        if {[[$driver getMaster] getName] ne "sg13g2_buf_8"} {
+            $driver swapMaster $strong
+            incr resized
+        }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
+        }
+    }
+}
+puts "reset tree buffers sized up: $resized"
 detailed_placement
 
 # Setup repair
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_slack_margin -skip_last_gasp
+repair_timing -setup -setup_margin $setup_slack_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -62,7 +62,7 @@ module kdet_label_table (
     reg          merge_pending;
     reg  [7:0]   pending_winner;
     reg  [7:0]   pending_loser;
-    wire         map_reset;
+    reg          map_reset;
     wire         map_clock;
     wire [2047:0] map_flat;
     genvar       g;
@@ -119,7 +119,6 @@ module kdet_label_table (
     reg          flush_seen;
 
     assign gap_busy = (gap_state != GAP_IDLE) | line_done | next_line_waiting;
-    assign map_reset = gap_state == GAP_FINISH;
 
     // Pair lookup shared by translation and the gap pass
     wire [6:0]   pair_select;
@@ -284,6 +283,7 @@ module kdet_label_table (
             next_line_overrun <= 1'b0;
             next_line_index <= 16'd0;
             flush_seen <= 1'b0;
+            map_reset <= 1'b0;
         end else begin
             if (line_done & (gap_state != GAP_IDLE)) begin
                 next_line_waiting <= 1'b1;
@@ -319,10 +319,12 @@ module kdet_label_table (
                     pass_pair <= pass_pair + 7'd1;
                     if (pass_pair == 7'd127) begin
                         passing <= 1'b0;
+                        map_reset <= 1'b1;
                         gap_state <= GAP_FINISH;
                     end
                 end
                 default: begin
+                    map_reset <= 1'b0;
                     gap_state <= GAP_IDLE;
                 end
             endcase
@@ -510,7 +512,8 @@ module kdet_label_table (
     wire [255:0] limit_hit = 256'd1 << limit_label;
     wire [255:0] taken_hit = 256'd1 << out_busy_label;
     wire         loser_seeded = seeded[dec_loser];
-    wire         finishing = gap_state == GAP_FINISH;
+    // The finishing step comes from its own flop, which also resets the root map, so neither decodes the state.
+    wire         finishing = map_reset;
     wire [255:0] touched_now = touched | (label_hit & {256{dec_valid}});
     // A closed label whose record was read counts as unseeded from then on, so it is freed as one.
     wire [255:0] seeded_kept = seeded & ~(taken_hit & {256{blob_taken}});
