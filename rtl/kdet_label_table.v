@@ -197,51 +197,69 @@ module kdet_label_table (
 
     assign pair_select = passing ? pass_pair : line_root[7:1];
 
-    // Lowest free label
-    // The tree reads the registered in_use with this cycle's allocation added, so a freed label is
-    // offered one cycle later. This keeps the merge and free logic out of the tree's path.
-    wire [255:0] free_vector = ~in_use_now & {{255{1'b1}}, 1'b0};
-    wire [7:0]   lowest_free;
+    // Lowest free labels
+    // The tree reads only the registered in_use and keeps the two lowest free labels. When this cycle
+    // allocates the lowest one, the second is offered instead, so no decode of the new label lies in the
+    // tree's path. A freed label is offered one cycle later.
+    wire [255:0] free_vector = ~in_use & {{255{1'b1}}, 1'b0};
     wire         any_free;
+    wire [7:0]   lowest_free;
+    wire         second_free;
+    wire [7:0]   second_lowest_free;
 
     // Binary tree, one level per address bit
     wire [255:0] tree_found [0:8];
+    wire [255:0] tree_found2 [0:8];
     wire [7:0]   tree_index [0:8][0:255];
+    wire [7:0]   tree_index2 [0:8][0:255];
     genvar       level;
     genvar       node;
 
     assign tree_found[0] = free_vector;
+    assign tree_found2[0] = 256'd0;
 
     generate
         for (node = 0; node < 256; node = node + 1) begin : g_leaf
             assign tree_index[0][node] = 8'd0;
+            assign tree_index2[0][node] = 8'd0;
         end
         for (level = 1; level <= 8; level = level + 1) begin : g_level
             for (node = 0; node < (256 >> level); node = node + 1) begin : g_node
                 wire low_found = tree_found[level-1][2*node];
+                wire low_found2 = tree_found2[level-1][2*node];
                 wire high_found = tree_found[level-1][2*node+1];
+                wire high_found2 = tree_found2[level-1][2*node+1];
                 wire [7:0] low_index = tree_index[level-1][2*node];
-                wire [7:0] high_index = tree_index[level-1][2*node+1];
+                wire [7:0] low_index2 = tree_index2[level-1][2*node];
+                wire [7:0] high_index = tree_index[level-1][2*node+1] | (8'd1 << (level - 1));
+                wire [7:0] high_index2 = tree_index2[level-1][2*node+1] | (8'd1 << (level - 1));
                 assign tree_found[level][node] = low_found | high_found;
-                assign tree_index[level][node] = low_found ? low_index : (high_index | (8'd1 << (level - 1)));
+                assign tree_index[level][node] = low_found ? low_index : high_index;
+                assign tree_found2[level][node] = low_found2 | (low_found & high_found) | (~low_found & high_found2);
+                assign tree_index2[level][node] = low_found2 ? low_index2 : (low_found ? high_index : high_index2);
             end
             for (node = (256 >> level); node < 256; node = node + 1) begin : g_unused
                 assign tree_found[level][node] = 1'b0;
+                assign tree_found2[level][node] = 1'b0;
                 assign tree_index[level][node] = 8'd0;
+                assign tree_index2[level][node] = 8'd0;
             end
         end
     endgenerate
 
     assign any_free = tree_found[8][0];
     assign lowest_free = tree_index[8][0];
+    assign second_free = tree_found2[8][0];
+    assign second_lowest_free = tree_index2[8][0];
+    wire         lowest_taken = dec_new & (dec_label == lowest_free);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             free_valid <= 1'b0;
             free_label <= 8'd0;
         end else begin
-            free_valid <= any_free;
-            free_label <= lowest_free;
+            free_valid <= lowest_taken ? second_free : any_free;
+            free_label <= lowest_taken ? second_lowest_free : lowest_free;
         end
     end
 
@@ -256,8 +274,8 @@ module kdet_label_table (
     // The flags of the pair passed next are looked up a cycle early, so the port writes and the read-out
     // decision start from flops. The flags do not change in the pass, because no pixel is decided then and
     // flush_done follows the line's last limit_valid.
-    wire [255:0] closing_ahead = in_use & ~lost & ~closed & (~touched | limit_now);
-    wire [255:0] retiring_ahead = touched & limit_now;
+    wire [255:0] closing_ahead = in_use & ~lost & ~closed & (~touched | limit);
+    wire [255:0] retiring_ahead = touched & limit;
     wire [6:0]   ahead_pair = passing ? pass_pair + 7'd1 : 7'd0;
 
     always @(posedge clk or negedge rst_n) begin
@@ -309,7 +327,9 @@ module kdet_label_table (
                     end
                 end
                 GAP_FLUSH: begin
-                    if (flush_seen | flush_done) begin
+                    // One cycle after the flush, so that the last limit_valid is in the registered
+                    // limit vector before the first pair's flags are looked up.
+                    if (flush_seen) begin
                         flush_seen <= 1'b0;
                         passing <= 1'b1;
                         gap_state <= GAP_PASS;
@@ -381,13 +401,24 @@ module kdet_label_table (
     reg  [7:0]   out_busy_label;
     reg          out_next_busy;
     reg  [7:0]   out_next_label;
-    wire         scan_hit = closed[scan_label] & seeded[scan_label] & ~(out_busy & (out_busy_label == scan_label))
-                            & ~(out_next_busy & (out_next_label == scan_label));
+    reg  [255:0] in_flight;
+    wire         scan_hit = closed[scan_label] & seeded[scan_label] & ~in_flight[scan_label];
 
     // Lowest closed label waiting for read-out
     // The scan jumps to it directly, so the read-out keeps pace with the lanes however the labels are spread.
-    wire [255:0] busy_hit = ({255'd0, out_busy} << out_busy_label) | ({255'd0, out_next_busy} << out_next_label);
-    wire [255:0] pending_vector = closed & seeded & ~busy_hit & {{255{1'b1}}, 1'b0};
+    // Labels handed to the moments unit and not yet taken by the classifier, kept as a vector of flops
+    // so that the tree does not decode the busy labels.
+    wire [255:0] handed_hit = {255'd0, close_valid & close_ready} << close_label;
+    wire [255:0] released_hit = {255'd0, blob_taken} << out_busy_label;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_flight <= 256'd0;
+        else
+            in_flight <= (in_flight & ~released_hit) | handed_hit;
+    end
+
+    wire [255:0] pending_vector = closed & seeded & ~in_flight & {{255{1'b1}}, 1'b0};
     wire [255:0] pending_found [0:8];
     wire [7:0]   pending_index [0:8][0:255];
 
