@@ -572,9 +572,10 @@ it to about 74,000 cells for three reasons.
 * A multiplier lane with its schedule and accumulators takes about 5,200
   cells rather than 4,500.
 
-The locked planned size of 64,000 cells is twice the statement of work's
-estimate of 32,000. The measured 74,183 lies within the 1.5 times that the
-size check allows of the locked figure.
+Later timing changes in the label table brought the count to 75,402 at 2
+lanes. The locked planned size of 64,000 cells is twice the statement of
+work's estimate of 32,000. The measured count lies within the 1.5 times that
+the size check allows of the locked figure.
 
 Floorplan
 ---------
@@ -583,9 +584,10 @@ Utilization is the standard-cell area of the netlist that enters placement
 over the core area less the macros' footprints, and it starts at 52%. The
 core area is therefore the macro area plus the cell area divided by 0.52,
 and the core is a rectangle of 1.6:1, east-west. The flow computes it from
-the netlist after scan replacement. At 2 lanes the cell area is 1.352 mm²,
-so the core is 0.8775 + 1.352 / 0.52 = 3.478 mm², or 2359.20 x 1474.20 um
-on the site and row grids, and the die is 2379.36 x 1496.88 um.
+the netlist after scan replacement. With the RTL as it stands, at 2 lanes, the
+cell area is 1.376 mm², so the core is 0.8775 + 1.376 / 0.52 = 3.528 mm², or
+2374.56 x 1485.54 um on the site and row grids, and the die is
+2394.72 x 1508.22 um.
 
 The macros stand in four rows round two streets that run west to east, as
 the plan arranges them. The RGB line memories are in the top row (R0, pins

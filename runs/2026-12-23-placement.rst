@@ -71,3 +71,47 @@ vector of flops.
 Scan chains in place-3: seven chains of 1,770 or 1,771 flops on ``clk`` and
 one of 84 on ``reg_clk``. Global placement ended at a density overflow of
 0.099 with a weighted congestion of 1.02. Global routing has not been run.
+
+place-4: decodes out of the tree paths
+--------------------------------------
+
+WNS -1.343 ns but TNS -7.8 ns: only four endpoints failed by more than
+0.42 ns, all behind one start point::
+
+    u_moments.pick_previous  u_moments.acc_record[109]/D   -1.34
+    u_moments.pick_previous  u_moments.sum_record[109]/D   -1.17
+
+The path held 40 and more ``sg13g2_buf_1`` cells named ``rebuffer*`` in a
+row, which ``repair_timing`` had strung on a side branch and then could not
+repair. A trial in an OpenROAD session on the place-4 database removed every
+rebuffer cell whose output drives exactly one other rebuffer cell (87 of
+them) and repaired again by sizing only (``repair_timing -skip_buffering``):
+
+=====================  ==========  ==========  ==========
+Step                   WNS (ns)    TNS (ns)    hold (ns)
+=====================  ==========  ==========  ==========
+place-4 as written     -1.343      -7.84       -0.665
+chains removed         -0.272      -4.27       -0.665
+sizing repair          -0.154      -0.93       -0.664
+=====================  ==========  ==========  ==========
+
+The placement script now does this after its repair. Hold at placement is
+with ideal clocks and is left to the clock tree stage.
+
+place-5: chain removal as a flow step
+-------------------------------------
+
+``make place`` with the step in ``flow/place.tcl`` removed 87 chained
+rebuffers and gave WNS -0.238 ns and TNS -1.63 ns, within the aim of
+-0.42 ns (5% of the period). The remaining failures are the translation
+lookup of the root map::
+
+    u_label_table.passing  u_label_table.translate_root[4]/D   -0.24
+    u_label_table.passing  u_label_table.translate_root[5]/D   -0.23
+
+75,402 cells at 2 lanes (``reports/synth_units.txt``), core 2374.56 x
+1485.54 um at 51.9% going into placement and 55.6% after repair. Scan
+chains: seven of 1,807 or 1,808 flops on ``clk`` and one of 84 on
+``reg_clk``. Hold at placement (ideal clocks) is -0.665 ns and is left to
+the clock tree stage. The clock tree, routing and extraction have not been
+run, and they will move these figures.

@@ -1818,6 +1818,40 @@ module kdet_tb;
             shadow_defaults();
         end
 
+        // With test_mode high the core reset follows rst_n directly, without the release synchronizer.
+        note("rst_n with test_mode = 1");
+        wait_cycles(100);
+        @(posedge clk);
+        #0.5;
+        assert_core_reset();
+        wait_cycles(4);
+        test_mode = 1'b1;
+        cfg_start(1'b0, ADDR_ID, 32'd0);
+        repeat (12) begin
+            @(posedge reg_clk);
+            if (cfg_ack)
+                fail("cfg_ack while rst_n is low with test_mode = 1");
+        end
+        @(posedge clk);
+        #0.5;
+        rst_n = 1'b1;
+        cfg_wait_ack(rdata, ok);
+        if (ok) begin
+            if (rdata != BLOCK_ID)
+                fail($sformatf("ID reads %08h with test_mode = 1", rdata));
+            cfg_finish(0);
+        end
+        reg_expect(ADDR_ID, BLOCK_ID, "ID with test_mode = 1 and rst_n high");
+        @(posedge clk);
+        #0.5;
+        assert_core_reset();
+        test_mode = 1'b0;
+        wait_cycles(4);
+        #0.5;
+        release_core_reset();
+        wait_cycles(10);
+        check_cleared("reset values after test_mode");
+
         wait_cycles(100);
         if (map_expected.size() != 0)
             fail($sformatf("%0d map words never appeared", map_expected.size()));

@@ -637,10 +637,26 @@ def case_closing(lanes):
         for index in range(100):
             canvas.put(y, 4 * index + (y % 4), codes[(index + y) % 3])
 
+    # A merge in line 29 whose loser, label 105, still has pixels to the right of a break in the run.
+    # Every label also comes back from a line with a merge, which must not mark it as a loser.
+    canvas.rect(27, 29, 430, 432, BLACK)
+    for x in (404, 408, 412):
+        canvas.put(28, x, codes[x % 3])
+    canvas.hrun(28, 450, 480, BLACK)
+    canvas.hrun(29, 430, 455, BLACK)
+    canvas.hrun(29, 466, 480, BLACK)
+
     # Sustained rate
     for y in range(38, 58):
         for index in range(rate):
             canvas.put(y, 4 * index + 2 * (y % 2), codes[(index + y) % 3])
+
+    # Elongation within reach of each square's cross term: an upright bar and a slanted one
+    for x in (300, 320, 340):
+        canvas.rect(40, 59, x, x + 13, BLACK)
+    for x in (380, 410, 440, 470):
+        for y in range(40, 60):
+            canvas.hrun(y, x + (y - 40) // 3, x + 15 + (y - 40) // 3, BLACK)
 
     stim = Stimulus()
     sol = begin(stim, PAINT_SETTINGS)
@@ -656,6 +672,8 @@ def case_closing(lanes):
     check(len(table[3]) == 255, '%d reports from the 256 seeds' % len(table[3]))
     check(model.stats['label_exhausted'] >= 5, 'exhaustion count %d' % model.stats['label_exhausted'])
     check(labels_at(model, 16)[510] == 0 and labels_at(model, 20)[510] != 0, 'exhaustion at column 510')
+    check(labels_at(model, 28)[450] == 105 and labels_at(model, 29)[466] < 105, 'loser label 105 at line 29')
+    check(sum(word >> 61 & 1 for word in table[60]) == 7, 'elongated bars')
     return stim, model, {'lines': lines, 'rate': rate}
 
 
@@ -731,18 +749,32 @@ def case_overloads(lanes):
                 stim.sample('rgb', sol + 300 + column, value, column == 0)
         elif k == 26:
             last = stim.line(sol, profile, None, trc)
+        elif k == 27:
+            # the last four tracheid samples one sample late, so the next line must find a clean queue
+            last = stim.line(sol, profile, rgb, None)
+            for column, value in enumerate(trc):
+                stim.sample('trc', sol - 8 + column + (9 if column >= 508 else 0), value, column == 0)
         else:
             last = stim.line(sol, profile, rgb, trc, rgb_lead=rgb_lead, trc_lead=trc_lead)
         sol += PERIOD
+
+    # A line of one sample and a line right behind it, so the second line reads column 0 of u_rgb_line0
+    # in the step after the first one writes it. The line after them shows that value through u_rgb_line1.
+    for length in (1, 512, 512):
+        profile = [rng.getrandbits(16) for _ in range(length)]
+        rgb = [rng.getrandbits(24) for _ in range(length)]
+        trc = [rng.getrandbits(16) for _ in range(length)]
+        last = stim.line(sol, profile, rgb, trc, rgb_lead=0, trc_lead=0)
+        sol = last + 1 if length == 1 else last + kdet_model.MIN_IDLE + 1
     stim.idle(400)
 
     model = run_model(stim, lanes)
     stats = model.stats
-    # one line at 267 idle cycles, and the two lines that follow short lines
-    check(stats['overrun_lines'] == 3, 'overrun lines %d' % stats['overrun_lines'])
+    # one line at 267 idle cycles, and the three lines that follow short lines
+    check(stats['overrun_lines'] == 4, 'overrun lines %d' % stats['overrun_lines'])
     check(stats['rgb_skew'] and stats['trc_skew'] and stats['trc_overflow'], 'skew events missing')
     check(stats['prf_protocol'] >= 28 and stats['rgb_protocol'] and stats['trc_protocol'], 'protocol events')
-    check(stats['short_lines'] == 2, 'short lines %d' % stats['short_lines'])
+    check(stats['short_lines'] == 3, 'short lines %d' % stats['short_lines'])
     overrun = [word for words in reports_by_line(model).values() for word in words if (word >> 54) & 1]
     check(overrun, 'no report closed by the overrun line')
     return stim, model, {'lines': lines}
@@ -935,13 +967,16 @@ def describe(name, notes):
                       'part runs on the reset values.',
         'closing': '256 isolated seeds in one line after empty lines (255 reports, the last pixel finds no label), '
                    'exhaustion while 128 unseeded stripes hold labels, bursts of 100 closings in consecutive gaps, '
-                   'and 20 lines at the sustained rate of {rate} a gap (R9).',
+                   'a merge in a burst line whose loser (label 105) has pixels beyond a break in the run, '
+                   '20 lines at the sustained rate of {rate} a gap (R9), and seven bars whose elongation flag '
+                   'changes if any cross term of a square is dropped.',
         'overloads': 'Samples before any sol, an overrun line (267 idle cycles) followed by a line at exactly 268, '
                      'RGB one sample late, tracheid nine samples early, a missing RGB and a missing tracheid '
                      'sample, tracheid three samples late, a long line of 520 profile and 516 RGB samples, a short '
                      'line of 300 samples in every stream, a short profile line with full secondary lines (the line after '
-                     'each short line is not labeled), and an '
-                     'RGB stream that starts its next line early.',
+                     'each short line is not labeled), an '
+                     'RGB stream that starts its next line early, the last four tracheid samples of a line one '
+                     'sample late, and a line of one sample with the next line in the following cycle.',
         'random_a': 'Blobs over noisy channels with random settings and thresholds at score quantiles, random '
                     'leads of 0 to 8 samples, idle cycles inside lines, gaps from 268 cycles up, rpt_ready low in '
                     'short bursts, settings changed during the run and class settings once where no blob waits.',
