@@ -22,3 +22,11 @@ place-1 overflow is the placer's routability estimate (466 congested tiles,
 0.62%); the others are the global placer's final density overflow. place-4b
 was a trial in an OpenROAD session on the place-4 database with the same
 commands that ``flow/place.tcl`` now runs as its last repair step.
+
+A clean clone ran ``.ci/run`` with an empty ``HOME`` in 22 minutes and
+passed: model checks, ``signoff run --only lock,design,bench,mutants``
+(bench 16 of 16, mutants 2 of 2), the flow through placement with the
+floorplan check (162 passed) and its self test (4 of 4 damaged copies
+fail), and ``signoff run --early`` (sdc, constrained and exceptions pass).
+Its placement repeated place-5 exactly (WNS -0.238 ns, TNS -1.628 ns,
+86,368 instances).
