@@ -10,3 +10,8 @@ source [file join [file dirname [info script]] kdet_func.sdc]
 # latency. The tester settles it long before either shift edge, and the
 # shift mode times those flops on their own clock.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk] ;# flow only: enable is static around reg_clk edges
+
+# Transition limit for repair
+# Tighter than the libraries' 2.5 ns, so that repair buffers long nets before
+# their delay depends on how the router detours them.
+set_max_transition 0.75 [current_design]

@@ -582,12 +582,14 @@ Floorplan
 
 Utilization is the standard-cell area of the netlist that enters placement
 over the core area less the macros' footprints, and it starts at 52%. The
-core area is therefore the macro area plus the cell area divided by 0.52,
-and the core is a rectangle of 1.6:1, east-west. The flow computes it from
-the netlist after scan replacement. With the RTL as it stands, at 2 lanes, the
-cell area is 1.376 mm², so the core is 0.8775 + 1.376 / 0.52 = 3.528 mm², or
-2374.56 x 1485.54 um on the site and row grids, and the die is
-2394.72 x 1508.22 um.
+core area is therefore the macro area plus the cell area divided by 0.52.
+At RTL freeze, at 2 lanes, the cell area after scan replacement was
+1.376 mm², so the core is 0.8775 + 1.376 / 0.52 = 3.528 mm², or
+2374.56 x 1485.54 um on the site and row grids. The outline was fixed there
+and no longer follows the netlist. The die is 1.6:1, east-west, within the
+grid rounding: 2401.44 x 1500.66 um (3,603,745 um², 1.6003:1), with core
+margins of 13.44 um (28 sites) on the west and east and 7.56 um (two rows,
+18 Metal5 tracks) on the south and north.
 
 The macros stand in four rows round two streets that run west to east, as
 the plan arranges them. The RGB line memories are in the top row (R0, pins
@@ -621,9 +623,9 @@ Padding
 Reserved Metal5 tracks
     The flow lays Metal5 tracks at the technology LEF's pitch of 0.42 um.
     Counting them from the bottom core edge (index 0 on a row boundary), the
-    tracks with index 4n+2 are reserved. Over the whole die that makes 898
-    tracks at y = 0.42 + 1.68 n um in die coordinates (the core edge lies at
-    y = 11.34 um), each blocked for routing from the west edge to the east
+    tracks with index 4n+2 are reserved. Over the whole die that makes 893
+    tracks at y = 1.68 + 1.68 n um in die coordinates (the core edge lies at
+    y = 7.56 um), each blocked for routing from the west edge to the east
     edge. Every ninth period of 1.68 um meets a row boundary.
 
 Power grid

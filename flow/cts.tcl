@@ -24,12 +24,107 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
+# Large clock gates split by placement
+# A gate with thousands of registers spread over a millimetre gets a subtree
+# of eight levels, and every other branch is then padded up to it. Such a
+# gate is cloned, one clone for each group of at most clone_sinks registers,
+# and the registers go to the clone of their own k-means group, so that each
+# clone drives a compact subtree and the upper tree reaches the clones.
+proc location_of {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y]
+}
+
+proc kmeans_groups {points count} {
+    set sorted [lsort -real -index 0 $points]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend centres [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set groups [lrepeat $count {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance 1e30
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lset groups $best [concat [lindex $groups $best] [list $point]]
+        }
+        set centres {}
+        foreach group $groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach point $group {
+                set sum_x [expr {$sum_x + [lindex $point 0]}]
+                set sum_y [expr {$sum_y + [lindex $point 1]}]
+            }
+            set size [expr {max(1, [llength $group])}]
+            lappend centres [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+        }
+    }
+    return [list $groups $centres]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+    set gclk [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm getInst] ne $gate} { lappend loads $iterm }
+    }
+    set count [expr {int(ceil([llength $loads] / double($clone_sinks)))}]
+    if {$count < 2} continue
+    set points {}
+    foreach iterm $loads {
+        lappend points [concat [location_of $iterm] [list $iterm]]
+    }
+    lassign [kmeans_groups $points $count] groups centres
+    set index 0
+    foreach group $groups centre $centres {
+        incr index
+        if {$index == 1 || [llength $group] == 0} {
+            if {$index == 1} { $gate setLocation {*}[lmap value $centre {expr {int($value)}}] }
+            continue
+        }
+        set name "[$gate getName]_clone$index"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "${name}_gclk"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation {*}[lmap value $centre {expr {int($value)}}]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+    puts "[$gate getName]: [llength $loads] registers on $count gates"
+}
+global_connect
+detailed_placement
+puts "clock gate clones: $clones"
+
 # Tree
 # Clock nets above the leaf level route on Metal4 and Metal5, so the tree is
 # built and timed with Metal4 resistance and capacitance, the larger of the
 # two. Liberty's fanout limit of eight binds the clock nets too, so leaf
 # clusters hold eight sinks at most.
-set_wire_rc -clock -layer $clock_min_layer
+set_clock_wire_layer $clock_min_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -243,7 +338,7 @@ detailed_placement
 # buffers in front of the branch's root pin.
 set ::clock_tree_built 1
 read_flow_sdc
-set_wire_rc -clock -layer $clock_min_layer
+set_clock_wire_layer $clock_min_layer
 estimate_parasitics -placement
 
 proc branch_sinks {net} {

@@ -1,57 +1,150 @@
-# Timing ECO on the routed database, then the final database, DEF and netlist
+# Repair rounds on the routed database, then the final database, DEF and netlist
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 
 open_stage $build/8_route.odb 1
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 apply_padding
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
 
-# Extracted parasitics
-# One extraction with the platform's rules serves both corners here. The
-# sign-off run extracts each corner again with its own RC rules.
+# Extraction of a written database, in a session of its own
 proc read_extraction {odb spef} {
     set ::env(EXTRACT_ODB) $odb
     set ::env(EXTRACT_SPEF) $spef
     exec openroad -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+    read_stage_spef $spef
+}
+
+# Misses that a round repairs
+proc round_misses {name} {
+    global reports
+    lassign [stage_slack] wns tns hold
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.txt
+    set handle [open $reports/${name}_electrical.txt]
+    set electrical [llength [regexp -all -inline -line {\(VIOLATED\)} [read $handle]]]
+    close $handle
+    check_antennas -report_file $reports/${name}_antennas.txt
+    set antennas [ant::antenna_violation_count]
+    puts [format "%s: setup %.3f ns, total %.3f ns, hold %.3f ns, electrical %d, antenna nets %d" \
+        $name $wns $tns $hold $electrical $antennas]
+    return [list $wns $hold $electrical $antennas]
+}
+
+# Cells as they were before a round
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
+}
+
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        lappend changed $inst
+    }
+    return $changed
+}
+
+# Only new and resized cells move
+proc legalize_changed {before} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
 }
+
+proc unroute_nets_of {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# Nets of changed cells and of the cells beside them lose their wires
+# A new or wider cell can take the access points of the pins beside it.
+proc unroute_changed {changed} {
+    global eco_neighbour_reach
+    set block [ord::get_db_block]
+    set reach [expr {int($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
+    set bucket_width [expr {10 * [$block getDbUnitsPerMicron]}]
+    set buckets [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend buckets "[$box yMin] [expr {[$box xMin] / $bucket_width}]" $inst
+    }
+    set count 0
+    foreach inst $changed {
+        incr count [unroute_nets_of $inst]
+        set box [$inst getBBox]
+        set low [expr {([$box xMin] - $reach) / $bucket_width}]
+        set high [expr {([$box xMax] + $reach) / $bucket_width}]
+        for {set column $low} {$column <= $high} {incr column} {
+            if {![dict exists $buckets "[$box yMin] $column"]} continue
+            foreach neighbour [dict get $buckets "[$box yMin] $column"] {
+                set other [$neighbour getBBox]
+                if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+                incr count [unroute_nets_of $neighbour]
+            }
+        }
+    }
+    return $count
+}
+
+# Detailed routing of the unrouted nets
+# When a worker rips up a net that kept its wires and one of that net's pins
+# has no access point in the incremental run, the router stops with
+# DRT-1231. The nets of that pin's cell then lose their wires as well and
+# the routing starts again, a bounded number of times.
+proc route_round {name} {
+    global reports eco_route_attempts
+    for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+        if {![catch {detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+            return $attempt
+        }
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> instance pin]} {
+            error $message
+        }
+        set inst [[ord::get_db_block] findInst $instance]
+        if {$inst eq "NULL"} { error $message }
+        puts "$name: attempt $attempt stopped on $instance/$pin, [unroute_nets_of $inst] nets of that cell unrouted"
+    }
+    error "$name: detailed routing stopped in $eco_route_attempts attempts"
+}
+
 read_extraction $build/8_route.odb $build/8_route.spef
 report_stage_timing routed
+set misses [round_misses routed]
 
-# Repair round
-# Cells that are already placed are locked while the new and resized ones
-# are legalized, and only nets whose pins changed are routed again.
-# The round runs only when make asks for it (ECO_ROUND=1) and the routed
-# database misses setup or hold.
-lassign [stage_slack] wns tns hold
-set repair [expr {$::env(ECO_ROUND) && ($wns < 0 || $hold < 0)}]
-puts [format "routed: setup %.3f ns, hold %.3f ns, repair round %s" $wns $hold [expr {$repair ? "run" : "not run"}]]
-if {$repair} {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+# Repair rounds
+set rounds_run 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    lassign $misses wns hold electrical antennas
+    if {$wns >= 0 && $hold >= 0 && $electrical == 0 && $antennas == 0} break
+    set before [cell_states]
 
     remove_fillers
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_slack_margin -skip_buffer_removal
-    repair_timing -setup -setup_margin $setup_slack_margin -skip_last_gasp -skip_buffer_removal
-
-    # Only new and resized cells move
-    proc legalize_changed {before} {
-        foreach inst [[ord::get_db_block] getInsts] {
-            set name [$inst getName]
-            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-            if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} { $inst setPlacementStatus LOCKED }
-        }
-        detailed_placement
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-        }
-    }
     legalize_changed $before
     global_route -end_incremental
 
@@ -62,70 +155,26 @@ if {$repair} {
     legalize_changed $before
     global_route -end_incremental
 
-    # Nets of new, resized or moved cells lose their wires
-    set eco_neighbour_reach 3.0
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-
-    # Neighbours of changed cells are routed again too: a new or wider cell
-    # can take the access points of the pins beside it, and the router then
-    # stops on a pin without access (DRT-1231).
-    set reach [expr {int($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
-    set bucket_width [expr {10 * [$block getDbUnitsPerMicron]}]
-    set buckets [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend buckets "[$box yMin] [expr {[$box xMin] / $bucket_width}]" $inst
-    }
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        lappend changed $inst
-    }
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set low [expr {([$box xMin] - $reach) / $bucket_width}]
-        set high [expr {([$box xMax] + $reach) / $bucket_width}]
-        for {set column $low} {$column <= $high} {incr column} {
-            if {![dict exists $buckets "[$box yMin] $column"]} continue
-            foreach neighbour [dict get $buckets "[$box yMin] $column"] {
-                set other [$neighbour getBBox]
-                if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-                foreach iterm [$neighbour getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-                }
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [dict size $touched] nets routed again"
+    set changed [changed_cells $before]
+    puts "round $round: [llength $changed] cells new, resized or moved, [unroute_changed $changed] nets unrouted"
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    detailed_route     -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $reports/eco_antennas.txt
+    puts "round $round: routed in [route_round eco_$round] attempts"
+
+    write_db $build/9_eco_$round.odb
+    read_extraction $build/9_eco_$round.odb $build/9_eco_$round.spef
+    report_stage_timing eco_$round
+    set misses [round_misses eco_$round]
+    incr rounds_run
 }
+puts "repair rounds run: $rounds_run"
 
 write_stage 9_final
 write_def $build/9_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/9_final.v
-if {$repair} {
-    read_extraction $build/9_final.odb $build/9_final.spef
-    report_stage_timing eco
+if {$rounds_run} {
+    file rename -force $build/9_eco_$rounds_run.spef $build/9_final.spef
 } else {
     file copy -force $build/8_route.spef $build/9_final.spef
 }

@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $::env(EXTRACT_ODB)
+puts "cut layers at the technology LEF's resistance: [set_lef_cut_resistance]"
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)

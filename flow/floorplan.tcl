@@ -83,9 +83,9 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-set core_area [expr {$macro_area + $cell_area / $target_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# The core is the one fixed at RTL freeze. The outline the netlist asks for
+# today is reported beside it.
+set sized_core_area [expr {$macro_area + $cell_area / $target_utilization}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_x1 $core_margin_x
@@ -307,6 +307,9 @@ puts $handle [format "macro_area_mm2 %.4f" [expr {$macro_area / 1e6}]]
 puts $handle [format "core_area_mm2 %.4f" [expr {$core_width * $core_height / 1e6}]]
 puts $handle [format "core_um %.2f x %.2f" $core_width $core_height]
 puts $handle [format "die_um %.2f x %.2f" $die_width $die_height]
+puts $handle [format "die_area_um2 %.0f" [expr {$die_width * $die_height}]]
+puts $handle [format "die_aspect %.4f" [expr {$die_width / $die_height}]]
+puts $handle [format "sized_core_area_mm2 %.4f" [expr {$sized_core_area / 1e6}]]
 puts $handle [format "utilization %.4f" $utilization]
 puts $handle [format "street_a_um %.2f street_b_um %.2f" $street_a $street_b]
 puts $handle [format "street_cells_mm2 A %.4f B %.4f unassigned %.4f" \

@@ -26,10 +26,10 @@ report_stage_timing global_route
 # Changed and new nets are routed again at the end of the round.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_slack_margin -skip_last_gasp
-remove_rebuffer_chains $setup_slack_margin
+repair_timing -setup -setup_margin $global_route_setup_margin -skip_last_gasp
+remove_rebuffer_chains $global_route_setup_margin
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_slack_margin -skip_buffering
+repair_timing -setup -setup_margin $global_route_setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_slack_margin
 detailed_placement
 global_route -end_incremental

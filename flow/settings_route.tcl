@@ -15,6 +15,8 @@ set cts_buffer_distance 100
 # Clock gates cluster four to a leaf buffer within 100 um
 set cts_gate_cluster_size 4
 set cts_gate_cluster_diameter 100
+# Clock gates with more registers than this are cloned by placement
+set clone_sinks 256
 # A macro clock pin joins a leaf net within this reach, in um, or gets a leaf buffer of its own
 set macro_clock_reach 120
 
@@ -27,7 +29,10 @@ set upper_adjustment 0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Timing repair after the tree
-set setup_slack_margin 0.0
+# The clock stage still times wires from placement, so it keeps the
+# placement margin. Global routing keeps a smaller one for detailed routing.
+set setup_slack_margin 0.3
+set global_route_setup_margin 0.1
 set hold_slack_margin 0.03
 
 # Tree buffers move to the centre of their loads in this many passes
@@ -37,3 +42,11 @@ set centre_passes 4
 set delay_buffer sg13g2_buf_2
 set delay_step 0.20
 set balance_passes 5
+
+# Repair rounds on the routed database
+set eco_rounds 2
+set eco_route_attempts 4
+set eco_neighbour_reach 3.0
+set eco_setup_margin 0.02
+set eco_slew_margin 10
+set eco_cap_margin 10

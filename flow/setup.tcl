@@ -34,11 +34,11 @@ proc read_kit_lefs {masters} {
     foreach master $masters { read_lef $sram_dir/lef/$master.lef }
 }
 
-# Slow corner for setup, fast corner for hold
+# Slow corner for setup, fast and typical corners for hold
 proc read_kit_libs {masters} {
-    global cell_lib sram_dir sram_corner
-    define_corners slow fast
-    foreach corner {slow fast} {
+    global cell_lib sram_dir sram_corner corners
+    define_corners {*}$corners
+    foreach corner $corners {
         read_liberty -corner $corner $cell_lib($corner)
         foreach master $masters {
             read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner($corner).lib
@@ -50,9 +50,81 @@ proc read_flow_sdc {} {
     read_sdc $::env(FLOW_SDC)
 }
 
+# Wire estimates by corner
+# The platform's layer values, with the capacitance scaled as sign-off scales
+# its extraction. Via resistance is the technology LEF's. The platform's file
+# gives 2 ohm a cut, and set_layer_rc writes that into the database, which
+# then reaches the extraction too.
 proc set_kit_rc {} {
-    global platform_dir
-    source $platform_dir/setRC.tcl
+    global corners rc_scale
+    set layers {
+        Metal1 8.54576E-03 1e-10
+        Metal2 2.53519E-03 1.69121E-04
+        Metal3 1.54329E-03 1.82832E-04
+        Metal4 6.31424E-04 1.66454E-04
+        Metal5 6.84051E-04 8.57431E-05
+    }
+    set vias {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3}
+    foreach corner $corners {
+        set scale $rc_scale($corner)
+        foreach {layer resistance capacitance} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {via resistance} $vias {
+            set_layer_rc -corner $corner -via $via -resistance $resistance
+        }
+        set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+    }
+}
+
+# Clock wires at one layer's values, for every corner
+proc set_clock_wire_layer {layer} {
+    foreach corner $::corners {
+        set_wire_rc -corner $corner -clock -layer $layer
+    }
+}
+
+# Cut resistance of the technology LEF, for extraction
+proc set_lef_cut_resistance {} {
+    global tech_lef
+    set handle [open $tech_lef]
+    set tech [[ord::get_db] getTech]
+    set layer ""
+    set cut 0
+    set count 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\w+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            incr count
+            set cut 0
+        } elseif {[regexp {^\s*END\s+(\w+)\s*$} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $handle
+    if {$count == 0} { error "no cut resistance in $tech_lef" }
+    return $count
+}
+
+# Extracted parasitics, one copy for each corner with its capacitance scale
+proc read_stage_spef {spef} {
+    global corners rc_scale
+    if {[catch {exec grep -m1 -n {^\*C_UNIT} $spef} unit] || ![regexp {^(\d+):\*C_UNIT 1 PF$} $unit -> line]} {
+        error "no capacitance unit of 1 PF in $spef"
+    }
+    foreach corner $corners {
+        set scaled [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] kdet_[pid]_$corner.spef]
+        exec sed -e "${line}s/.*/*C_UNIT $rc_scale($corner) PF/" $spef > $scaled
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
 }
 
 # Stage database with libraries, constraints and parasitic estimates

@@ -237,7 +237,7 @@ set pitch [expr {round($track_pitch_y * $dbu)}]
 set period [expr {$reserved_period * $pitch}]
 set half_band [expr {round($reserved_width * $dbu / 2)}]
 set first [expr {[$core yMin] + $reserved_phase * $pitch}]
-while {$first - $period >= [$die yMin]} { set first [expr {$first - $period}] }
+while {$first - $period > [$die yMin]} { set first [expr {$first - $period}] }
 set last $first
 while {$last + $period < [$die yMax]} { incr last $period }
 set reserved_tracks [expr {($last - $first) / $period + 1}]

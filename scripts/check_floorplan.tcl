@@ -26,6 +26,9 @@ set target(entering_tolerance) 0.01
 set target(placed_growth) 0.08
 set target(aspect) 1.6
 set target(aspect_tolerance) 0.02
+set target(die_aspect_tolerance) 0.001
+set target(die_area) 3612000.0
+set target(core) {2374.56 1485.54}
 set target(orientations) {R0 MX}
 set target(top_layer) TopMetal1
 set target(clock_layers) {Metal4 Metal5}
@@ -99,6 +102,20 @@ expect {$placed <= $target(utilization) + $target(placed_growth)} \
     [format "placed utilization %.4f grew more than %.2f over the target" $placed $target(placed_growth)]
 set aspect [expr {[$core dx] / double([$core dy])}]
 expect {abs($aspect - $target(aspect)) <= $target(aspect_tolerance)} [format "core aspect ratio %.3f, the target is %.1f east-west" $aspect $target(aspect)]
+
+# Outline fixed at RTL freeze
+set die [$block getDieArea]
+set dbu_square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set die_aspect [expr {[$die dx] / double([$die dy])}]
+set die_area [expr {[$die dx] * double([$die dy]) / $dbu_square}]
+puts [format "die %.2f x %.2f um, %.0f um2, aspect %.4f" [expr {[$die dx] / double([$block getDbUnitsPerMicron])}] \
+    [expr {[$die dy] / double([$block getDbUnitsPerMicron])}] $die_area $die_aspect]
+expect {abs($die_aspect / $target(aspect) - 1.0) <= $target(die_aspect_tolerance)} \
+    [format "die aspect ratio %.4f, the target is %.1f within %.1f%%" $die_aspect $target(aspect) [expr {100 * $target(die_aspect_tolerance)}]]
+expect {$die_area <= $target(die_area)} [format "die area %.0f um2 over the frozen %.0f um2" $die_area $target(die_area)]
+set core_size [list [format %.2f [expr {[$core dx] / double([$block getDbUnitsPerMicron])}]] \
+    [format %.2f [expr {[$core dy] / double([$block getDbUnitsPerMicron])}]]]
+expect {$core_size eq $target(core)} "core is [join $core_size { x }] um, frozen at [join $target(core) { x }] um"
 
 # Macros
 set macro_insts {}

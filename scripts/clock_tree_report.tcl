@@ -20,14 +20,14 @@ if {![file exists $database]} {
 }
 open_stage $database 1
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    foreach corner {slow fast} { read_spef -corner $corner $::env(CLOCK_SPEF) }
-    set parasitics "extracted ($::env(CLOCK_SPEF))"
+    read_stage_spef $::env(CLOCK_SPEF)
+    set parasitics "extracted ($::env(CLOCK_SPEF)), capacitance scaled by corner"
 } elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE)} {
     estimate_parasitics -global_routing
     set parasitics "estimated from global routing"
 } else {
     # The tree is timed as the clock stage builds it, on Metal4 wire
-    set_wire_rc -clock -layer Metal4
+    set_clock_wire_layer Metal4
     estimate_parasitics -placement
     set parasitics "estimated from placement, clock wires as Metal4"
 }

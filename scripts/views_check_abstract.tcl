@@ -24,7 +24,7 @@ set period [expr {$reserved_period * $pitch}]
 set clearance [expr {round($reserved_width * $dbu / 2) + [$layer getSpacing]}]
 set die [$block getDieArea]
 set centre [expr {[[$block getCoreArea] yMin] + $reserved_phase * $pitch}]
-while {$centre - $period >= [$die yMin]} { set centre [expr {$centre - $period}] }
+while {$centre - $period > [$die yMin]} { set centre [expr {$centre - $period}] }
 set bands {}
 for {} {$centre < [$die yMax]} {incr centre $period} {
     lappend bands [list [expr {$centre - $clearance}] [expr {$centre + $clearance}]]

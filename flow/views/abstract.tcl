@@ -22,7 +22,9 @@ foreach obstruction [$block getObstructions] {
     }
 }
 if {$removed == 0} { error "no reserved track blockages on $reserved_layer" }
-write_abstract_lef $output.raw
+# Every layer the block uses is covered whole, so a chip router finds no
+# gap over it. Metal5 is redrawn below with the reserved bands open.
+write_abstract_lef -bloat_occupied_layers $output.raw
 
 # Open bands
 # A band is the track's wire with the Metal5 spacing on each side, so that
@@ -31,7 +33,7 @@ set pitch [expr {round($track_pitch_y * $dbu)}]
 set period [expr {$reserved_period * $pitch}]
 set clearance [expr {round($reserved_width * $dbu / 2) + [$layer getSpacing]}]
 set centre [expr {[[$block getCoreArea] yMin] + $reserved_phase * $pitch}]
-while {$centre - $period >= [$die yMin]} { set centre [expr {$centre - $period}] }
+while {$centre - $period > [$die yMin]} { set centre [expr {$centre - $period}] }
 set first $centre
 set bands {}
 for {} {$centre < [$die yMax]} {incr centre $period} {
