@@ -4,6 +4,10 @@
 include flow/flow.mk
 include flow/checks_sim.mk
 include flow/views.mk
+-include flow/test_handoff.mk
+-include flow/view_check.mk
+-include flow/analysis.mk
+-include flow/pictures.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
