@@ -817,6 +817,9 @@ module kdet_tb;
     bit          burst_on = 1'b0;
     int          burst_words = 0;
     int          burst_length = 2;
+    bit          burst_rgb = 1'b1;
+    bit          burst_checked = 1'b0;
+    logic [31:0] burst_settings[16:24];
     int          traffic_column = -1;
     int          gap_left = 0;
     int          line_index = 0;
@@ -960,8 +963,16 @@ module kdet_tb;
         if (burst_on) begin
             sen_prf_valid = 1'b1;
             sen_prf_sol = burst_words % burst_length == 0;
-            sen_rgb_valid = 1'b1;
-            map_expected.push_back({1'b1, 31'(cycle), sen_prf_sol, 16'd0});
+            sen_rgb_valid = burst_rgb;
+            // checked words need settings whose score depends on the profile height alone
+            if (burst_checked)
+                map_expected.push_back({1'b0, 31'(cycle), sen_prf_sol,
+                                        fused_word(24'd0, 16'd0, sen_prf_data, burst_settings[ADDR_GAIN_RGB],
+                                                   burst_settings[ADDR_GAIN_TRC], burst_settings[ADDR_PROFILE],
+                                                   burst_settings[ADDR_REFERENCE], burst_settings[ADDR_WEIGHTS],
+                                                   burst_settings[ADDR_THRESHOLDS])});
+            else
+                map_expected.push_back({1'b1, 31'(cycle), sen_prf_sol, 16'd0});
             if (sen_prf_sol) begin
                 lines_counted++;
                 last_sol_cycle = cycle;
@@ -1256,6 +1267,7 @@ module kdet_tb;
         logic [31:0] value;
         logic [31:0] readback;
         logic [31:0] unused;
+        bit ok;
         int lines;
         int order[9];
 
@@ -1509,6 +1521,53 @@ module kdet_tb;
         shadow[ADDR_CLASS0] = readback;
         reg_expect(ADDR_CLASS0, shadow[ADDR_CLASS0], "CLASS0 read again after a cut write");
         reg_expect(ADDR_CLASS1, shadow[ADDR_CLASS1], "CLASS1 kept through reg_rst_n");
+
+        // Lines of seven samples in consecutive cycles keep a start of line in one of the seven
+        // stages from the port register to the threshold load in every cycle, so a settings write
+        // waits until they stop. The score is the profile deviation alone, so every word is checked.
+        note("settings write held off by lines of seven samples");
+        reg_write(ADDR_SHIFT, 32'h0000_0808);
+        reg_write(ADDR_WEIGHTS, 32'h0010_0000);
+        reg_write(ADDR_PROFILE, 32'h0008_0000);
+        reg_write(ADDR_THRESHOLDS, 32'h0100_0080);
+        wait_cycles(300);
+        for (int a = ADDR_SHIFT; a <= ADDR_CLASS1; a++)
+            burst_settings[a] = shadow[a];
+        value = 32'h0080_0040;
+        burst_length = 7;
+        burst_words = 0;
+        burst_rgb = 1'b0;
+        burst_checked = 1'b1;
+        burst_on = 1'b1;
+        wait_cycles(20);
+        fork
+            begin
+                cfg_start(1'b1, ADDR_THRESHOLDS, value);
+                cfg_wait_ack(unused, ok);
+                if (ok) begin
+                    if (burst_on)
+                        fail("THRESHOLDS write acknowledged while lines of seven samples ran");
+                    cfg_finish(0);
+                end
+            end
+            begin
+                wait_cycles(700);
+                burst_on = 1'b0;
+            end
+        join
+        shadow[ADDR_THRESHOLDS] = value & write_mask(ADDR_THRESHOLDS);
+        reg_expect(ADDR_THRESHOLDS, shadow[ADDR_THRESHOLDS], "THRESHOLDS after a write held off by lines");
+
+        // the next lines take the new thresholds
+        wait_cycles(20);
+        burst_settings[ADDR_THRESHOLDS] = shadow[ADDR_THRESHOLDS];
+        burst_words = 0;
+        burst_on = 1'b1;
+        wait_cycles(140);
+        burst_on = 1'b0;
+        burst_checked = 1'b0;
+        burst_rgb = 1'b1;
+        wait_cycles(40);
 
         if (map_expected.size() != 0)
             fail($sformatf("%0d map words never appeared", map_expected.size()));

@@ -238,6 +238,20 @@ def check(condition, message):
         raise SystemExit('case check failed: ' + message)
 
 
+def elongation_margins(record, elong):
+    """The elongation test's margin and the classifier's cross term of the two lower limbs of 16*|D2|."""
+    area = record[kdet_model.AREA]
+    su = record[kdet_model.SUM_U]
+    sv = record[kdet_model.SUM_V]
+    mxx = 4 * area * record[kdet_model.SUM_UU] - su * su
+    myy = area * record[kdet_model.SUM_VV] - sv * sv
+    mxy = area * record[kdet_model.SUM_UV] - su * sv
+    d2 = mxx - myy
+    margin = 256 * (d2 * d2 + 4 * mxy * mxy) - elong * (mxx + myy) ** 2
+    square = 16 * abs(d2)
+    return margin, 2 * (square & 0xFFFF) * ((square >> 16) & 0xFFFF) << 16
+
+
 # Cases
 
 def sustained_rate(interval):
@@ -626,7 +640,7 @@ def case_closing(lanes):
     rng = random.Random(606)
     interval = -(-kdet_model.LANE_OPERATIONS // lanes)
     rate = sustained_rate(interval)
-    lines = 66
+    lines = 72
     canvas = Canvas(lines)
     codes = (BLACK, DARK, FIBER)
 
@@ -665,6 +679,22 @@ def case_closing(lanes):
         for y in range(40, 60):
             canvas.hrun(y, x + (y - 40) // 3, x + 15 + (y - 40) // 3, BLACK)
 
+    # Five equal blocks close with the bars, so both lanes get some. Each is elongated by a margin
+    # smaller than the cross term of the two lower limbs of the D2 square.
+    for x in range(130, 260, 32):
+        canvas.rect(52, 59, x, x + 14, BLACK)
+
+    # Exhaustion through a merge whose left side has the larger label. Label 1 starts at column 508,
+    # then 254 stripes take labels 2 to 255. In line 65 the stripe of label 255 meets label 1 at
+    # column 507, right after a pixel of its own, so the loser 255 is held by that line and no
+    # label is free for the seed at column 510 in line 66. The seed continues in line 67.
+    canvas.put(63, 508, GROW)
+    canvas.put(64, 508, GROW)
+    for x in range(0, 507, 2):
+        canvas.vrun(x, 64, 65, GROW)
+    canvas.put(65, 507, GROW)
+    canvas.vrun(510, 66, 67, BLACK)
+
     stim = Stimulus()
     sol = begin(stim, PAINT_SETTINGS)
     streams = PaintedStreams(canvas, rng)
@@ -680,7 +710,13 @@ def case_closing(lanes):
     check(model.stats['label_exhausted'] >= 5, 'exhaustion count %d' % model.stats['label_exhausted'])
     check(labels_at(model, 16)[510] == 0 and labels_at(model, 20)[510] != 0, 'exhaustion at column 510')
     check(labels_at(model, 28)[450] == 105 and labels_at(model, 29)[466] < 105, 'loser label 105 at line 29')
-    check(sum(word >> 61 & 1 for word in table[60]) == 7, 'elongated bars')
+    check(sum(word >> 61 & 1 for word in table[60]) == 12, 'elongated bars and blocks')
+    blocks = [report.record for report in model.reports if report.line == 60 and report.record[kdet_model.AREA] == 120]
+    check(len(blocks) == 5 and all(0 < margin <= cross for margin, cross in
+                                   (elongation_margins(record, 0x40) for record in blocks)), 'block margins')
+    check(labels_at(model, 64)[508] == 1 and labels_at(model, 64)[506] == 255, 'labels of the merge under exhaustion')
+    check(labels_at(model, 65)[507] == 1 and labels_at(model, 66)[510] == 0 and labels_at(model, 67)[510] != 0,
+          'seed after the merge under exhaustion')
     return stim, model, {'lines': lines, 'rate': rate}
 
 
@@ -978,7 +1014,11 @@ def describe(name, notes):
                    'exhaustion while 128 unseeded stripes hold labels, bursts of 100 closings in consecutive gaps, '
                    'a merge in a burst line whose loser (label 105) has pixels beyond a break in the run, '
                    '20 lines at the sustained rate of {rate} a gap (R9), and seven bars whose elongation flag '
-                   'changes if any cross term of a square is dropped.',
+                   'changes if any cross term of a square is dropped. Five blocks close with the bars, so both lanes '
+                   'classify some, and each is elongated by less than the cross term of the lower limbs of the D2 '
+                   'square. Last, 255 labels are in use when the stripe of label 255 meets label 1 to its right. The '
+                   'loser 255 already has pixels in that line, so it is held for one more line and a seed in the '
+                   'next line finds no label.',
         'overloads': 'Samples before any sol, an overrun line (267 idle cycles) followed by a line at exactly 268, '
                      'RGB one sample late, tracheid nine samples early, a missing RGB and a missing tracheid '
                      'sample, tracheid three samples late, a long line of 520 profile and 516 RGB samples, a short '
