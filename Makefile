@@ -4,10 +4,11 @@
 include flow/flow.mk
 include flow/checks_sim.mk
 include flow/views.mk
--include flow/test_handoff.mk
--include flow/view_check.mk
--include flow/analysis.mk
--include flow/pictures.mk
+include flow/test_handoff.mk
+include flow/view_check.mk
+include flow/analysis.mk
+include flow/pictures.mk
+include flow/proofs.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -45,7 +46,10 @@ clock-tree-selftest: $(BUILD_DIR)/6_cts.odb
 signoff: final
 	@status=0; \
 	$(SIGNOFF) run signoff/kdet.toml --out build/signoff/kdet -j $(SIGNOFF_JOBS) || status=1; \
-	for check in views acceptance acceptance-selftest clock-tree clock-tree-selftest scan-flush scan-flush-selftest xcheck xcheck-selftest; do \
+	for check in views acceptance acceptance-selftest clock-tree clock-tree-selftest scan-flush scan-flush-selftest xcheck xcheck-selftest \
+		view-check view-check-selftest scan-chains scan-chains-selftest test-mode-check test-mode-check-selftest \
+		capture-test capture-test-selftest metal5-usage metal5-usage-selftest padding-density padding-density-selftest \
+		proof-mutant108 proof-mutant108-selftest; do \
 		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status

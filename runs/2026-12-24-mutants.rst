@@ -90,7 +90,7 @@ both designs keep the same memory contents. The extra reads change only the
 macro's output and the read capture flops of ``u_rgb_line1``, whose one
 reader is ``rgb_read`` in the capture stage.
 
-The formal part (``build/mutants-work/proof108/product``, sby with ``abc
+The formal part (written by ``tests/proofs/mutant108.py``, sby with ``abc
 pdr`` and ``multiclock on`` for the latch clock gates) joins
 ``kdet_registration`` to a second copy of the ``kdet_sram_2p`` wrapper that is
 driven as the mutant drives it, with the same address and write port and the
@@ -100,8 +100,18 @@ writes and the same address. Starting from all zeros, with ``rst_n``,
 ``test_mode`` and every input free, it proves two things. The mutant reads
 wherever the original does. In every step with ``c_valid``, ``c_rgb_inside``
 and not ``c_forward_rgb``, both captured words are equal (bits 23:0). The
-result is PASS. A damaged copy of the proof, whose wrapper reads only where
-the original does not, fails at step 5.
+result is PASS (``make proof-mutant108``, 1.3 s). A damaged copy of the
+proof, whose wrapper reads only where the original does not, fails at step 5
+(``make proof-mutant108-selftest``, 1.4 s)::
+
+    SBY  5:23:26 [proof_prove] summary: engine_0 (abc pdr) returned PASS
+    SBY  5:23:27 [proof_damaged] summary:   failed assertion proof_top._witness_.check_assert_top_sv_97_129 at top.sv:97.9-97.102 step 5
+
+The second wrapper copies the wiring of ``u_rgb_line1`` by hand, so the
+generator stops when that instance, the enable line or the ``rgb_read``
+select differ from what it copies. The self-test also runs it on a copy of
+the unit whose ``u_rgb_line1`` reads at another address, and expects it to
+stop.
 
 The rest is read from the RTL. In steps without ``c_valid`` the words can
 differ and reach ``reg_red``, ``reg_green`` and ``reg_blue`` with
@@ -172,5 +182,7 @@ tests). Each new check was first run against its own mutant on run1's mutant
 netlist, rebuilt with the new bench, and failed there. The unmutated netlist
 passed. On the final files the twelve runs pass (``--only lock,design,bench``,
 run3) and coverage stays at 1403 of 1403 lines and 653 of 653 branches
-(``--only coverage``, run4). The proof files stay in
-``build/mutants-work/proof108`` and are not part of the repository.
+(``--only coverage``, run4). ``tests/proofs/mutant108.py`` writes the proof
+of mutant 108 into ``build/proofs/mutant108``, and the targets
+``proof-mutant108`` and ``proof-mutant108-selftest`` of ``flow/proofs.mk``
+run it.
