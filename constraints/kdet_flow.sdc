@@ -13,5 +13,7 @@ set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk] ;# flow
 
 # Transition limit for repair
 # Tighter than the libraries' 2.5 ns, so that repair buffers long nets before
-# their delay depends on how the router detours them.
-set_max_transition 0.75 [current_design]
+# their delay depends on how the router detours them. At 0.75 ns the first
+# repair at placement had not finished the first tenth of the nets after
+# 25 minutes.
+set_max_transition 1.2 [current_design]

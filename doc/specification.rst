@@ -645,7 +645,15 @@ IR drop
 
 Clock routing
     Clock nets above the leaf level carry a non-default rule of double
-    spacing and route on Metal4 and Metal5 only.
+    spacing and route on Metal4 and Metal5 only. The one exception is pin
+    access: the via stack from a buffer's Metal1 pin up to Metal4 and the
+    short stubs on Metal2 and Metal3 that its access points need, counted as
+    the segments that lie within the pin's shape grown by 1.0 um (two
+    routing pitches). Every other segment of a trunk net off Metal4 and
+    Metal5 is a violation. The ``reg_clk`` pin is on Metal4 at the north
+    edge. The ``clk`` pin is on Metal3 at the west edge with its root
+    buffer placed at the pin, so the port net is a short stub and the trunk
+    starts at the buffer's output.
 
 Test
 ----

@@ -1,8 +1,8 @@
 # Metal5 use across the macro field and padding density in the moments unit
 
 ANALYSIS_DIR ?= build/analysis
-ANALYSIS_ODB ?= build/ref-signoff1/9_final.odb
-ANALYSIS_GROUTE_ODB ?= build/ref-signoff1/7_groute.odb
+ANALYSIS_ODB ?= $(BUILD_DIR)/9_final.odb
+ANALYSIS_GROUTE_ODB ?= $(BUILD_DIR)/7_groute.odb
 ANALYSIS_SPEF ?= $(ANALYSIS_ODB:.odb=.spef)
 ANALYSIS_THREADS ?= 4
 ANALYSIS_ENV = BUILD_DIR=$(ANALYSIS_DIR) THREADS=$(ANALYSIS_THREADS)

@@ -8,6 +8,14 @@ set dbu [$block getDbUnitsPerMicron]
 apply_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
 
+# Round settings
+set eco_rounds 1
+set eco_route_attempts 2
+set eco_neighbour_reach 3.0
+set eco_setup_margin 0.02
+set eco_slew_margin 10
+set eco_cap_margin 10
+
 # Extraction of a written database, in a session of its own
 proc read_extraction {odb spef} {
     set ::env(EXTRACT_ODB) $odb
@@ -109,24 +117,43 @@ proc unroute_changed {changed} {
 }
 
 # Detailed routing of the unrouted nets
-# When a worker rips up a net that kept its wires and one of that net's pins
-# has no access point in the incremental run, the router stops with
-# DRT-1231. The nets of that pin's cell then lose their wires as well and
-# the routing starts again, a bounded number of times.
+# In an incremental run the router gives no access point to the pins of nets
+# that kept their wires. When a worker rips up such a net to clear a
+# violation nearby, it stops with DRT-1231 on one of its pins, or later with
+# DRT-0206 on a net whose pin it never reached. After DRT-1231 the nets of
+# that pin's cell lose their wires and routing starts again. After any other
+# stop, or when the attempts run out, every signal net loses its wires and
+# the whole design is routed again from the global routes.
+proc unroute_all {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
 proc route_round {name} {
     global reports eco_route_attempts
     for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
         if {![catch {detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-            return $attempt
+            return "incremental, attempt $attempt"
         }
         if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> instance pin]} {
-            error $message
+            puts "$name: attempt $attempt stopped: $message"
+            break
         }
         set inst [[ord::get_db_block] findInst $instance]
-        if {$inst eq "NULL"} { error $message }
+        if {$inst eq "NULL"} break
         puts "$name: attempt $attempt stopped on $instance/$pin, [unroute_nets_of $inst] nets of that cell unrouted"
     }
-    error "$name: detailed routing stopped in $eco_route_attempts attempts"
+    puts "$name: [unroute_all] nets unrouted for a full detailed route"
+    detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+    return "full"
 }
 
 read_extraction $build/8_route.odb $build/8_route.spef
@@ -160,7 +187,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    puts "round $round: routed in [route_round eco_$round] attempts"
+    puts "round $round: routed, [route_round eco_$round]"
 
     write_db $build/9_eco_$round.odb
     read_extraction $build/9_eco_$round.odb $build/9_eco_$round.spef

@@ -8,8 +8,6 @@ DESIGN_TOP ?= kdet
 DESIGN_JSON ?= design.json
 MUL_LANES ?= 2
 THREADS ?= 8
-# The ECO round on the routed database is off until it has been run once
-ECO_ROUND ?= 0
 BUILD_DIR ?= build/kdet
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
 ORFS_FLOW ?= /opt/orfs/flow
@@ -23,7 +21,7 @@ FLOW_DIR := flow
 FLOW_SDC := constraints/kdet_flow.sdc
 RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-export FLOW_DIR FLOW_SDC BUILD_DIR DESIGN_TOP MUL_LANES THREADS ECO_ROUND PLATFORM_DIR ORFS_FLOW SRAM_DIR RTL_FILES
+export FLOW_DIR FLOW_SDC BUILD_DIR DESIGN_TOP MUL_LANES THREADS PLATFORM_DIR ORFS_FLOW SRAM_DIR RTL_FILES
 export TMPDIR := /tmp
 
 KEYS := $(BUILD_DIR)/keys
@@ -44,7 +42,7 @@ KEY_place := $(call content,$(COMMON_TCL) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan
 KEY_cts := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/rebuffer.tcl)-$(KEY_place)
 KEY_groute := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/global_route.tcl)-$(KEY_cts)
 KEY_route := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/detail_route.tcl)-$(KEY_groute)
-KEY_final := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/gds.py)-$(ECO_ROUND)-$(KEY_route)
+KEY_final := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/gds.py)-$(KEY_route)
 KEY_picture := $(call content,$(FLOW_DIR)/picture.py)-$(KEY_place)
 
 $(KEYS)/%.key: FORCE
@@ -58,11 +56,11 @@ synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
-place: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/reports/place.png
+place: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/reports/place.png $(BUILD_DIR)/pictures/place.done
 cts: $(BUILD_DIR)/6_cts.odb
 groute: $(BUILD_DIR)/7_groute.odb
 route: $(BUILD_DIR)/8_route.odb
-final: $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/reports/final.png
+final: $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/reports/final.png $(BUILD_DIR)/pictures/final.done
 
 $(BUILD_DIR)/1_synth.v: $(KEYS)/synth.key
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
@@ -88,6 +86,16 @@ $(BUILD_DIR)/reports/place.png: $(KEYS)/picture.key | $(BUILD_DIR)/5_place.odb
 $(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/9_final.odb $(FLOW_DIR)/picture.py
 	$(call run,PICTURE_DEF=$(BUILD_DIR)/9_final.def PICTURE=$@ PICTURE_LAYERS="OUTLINE PLACEMENT_BLK Metal4 Metal5 TopMetal1" $(KLAYOUT) -zz -r $(FLOW_DIR)/picture.py,9_picture)
 
+# Cells by unit and worst paths after placement, and with the routing
+# usage after the final run
+$(BUILD_DIR)/pictures/place.done: $(BUILD_DIR)/5_place.odb
+	$(MAKE) --no-print-directory pictures-place PICTURES=$(BUILD_DIR)/pictures PICTURES_PLACE_DEF=$(BUILD_DIR)/5_place.def
+	touch $@
+
+$(BUILD_DIR)/pictures/final.done: $(BUILD_DIR)/9_final.odb
+	$(MAKE) --no-print-directory pictures PICTURES=$(BUILD_DIR)/pictures PICTURES_FROM=$(BUILD_DIR) PICTURES_NAME=final
+	touch $@
+
 $(BUILD_DIR)/6_cts.odb: $(KEYS)/cts.key | $(BUILD_DIR)/5_place.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/cts.tcl,6_cts)
 
@@ -97,7 +105,7 @@ $(BUILD_DIR)/7_groute.odb: $(KEYS)/groute.key | $(BUILD_DIR)/6_cts.odb
 $(BUILD_DIR)/8_route.odb: $(KEYS)/route.key | $(BUILD_DIR)/7_groute.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/detail_route.tcl,8_route)
 
-# Final database, netlist and DEF from the ECO round, then the GDS
+# Final database, netlist and DEF from the repair rounds, then the GDS
 $(BUILD_DIR)/9_final.odb: $(KEYS)/final.key | $(BUILD_DIR)/8_route.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/eco.tcl,9_eco)
 

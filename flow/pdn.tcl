@@ -87,15 +87,17 @@ if {[catch {pdngen} message]} { write_stage 4_pdn_failed; error $message }
 # the straps were placed between them above.
 set reserved [[[ord::get_db] getTech] findLayer $reserved_layer]
 set die [$block getDieArea]
-set first [expr {$core_y1 + $reserved_phase * $track_pitch_y}]
-while {$first - $period > [$die yMin] / double($dbu)} { set first [expr {$first - $period}] }
+# Counted in database units, so that a track on the die edge is left out.
+set step [expr {round($period * $dbu)}]
+set half_band [expr {round($reserved_width * $dbu / 2)}]
+set first [expr {round(($core_y1 + $reserved_phase * $track_pitch_y) * $dbu)}]
+while {$first - $step > [$die yMin]} { incr first -$step }
 set reserved_count 0
-for {set y $first} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $period}]} {
-    odb::dbObstruction_create $block $reserved [$die xMin] \
-        [expr {round(($y - $reserved_width / 2) * $dbu)}] [$die xMax] \
-        [expr {round(($y + $reserved_width / 2) * $dbu)}]
+for {set y $first} {$y < [$die yMax]} {incr y $step} {
+    odb::dbObstruction_create $block $reserved [$die xMin] [expr {$y - $half_band}] [$die xMax] [expr {$y + $half_band}]
     incr reserved_count
 }
+set first [expr {$first / double($dbu)}]
 set handle [open $reports/reserved_tracks.txt w]
 puts $handle [format "metal5_reserved_tracks %d at y = %.2f + %.2f n um, Metal5 track index 4n+%d counted from the core edge at y = %.2f" \
     $reserved_count $first $period $reserved_phase $core_y1]

@@ -1,8 +1,8 @@
 # Floorplan pictures of kdet: cells by unit, global routing usage, worst setup paths
 
 PICTURES ?= build/pictures
-PICTURES_FROM ?= build/ref-signoff1
-PICTURES_NAME ?= signoff1
+PICTURES_FROM ?= $(BUILD_DIR)
+PICTURES_NAME ?= kdet
 PICTURES_DEF ?= $(PICTURES_FROM)/9_final.def
 PICTURES_GROUTE ?= $(PICTURES_FROM)/7_groute.odb
 PICTURES_ODB ?= $(PICTURES_FROM)/9_final.odb

@@ -43,10 +43,3 @@ set delay_buffer sg13g2_buf_2
 set delay_step 0.20
 set balance_passes 5
 
-# Repair rounds on the routed database
-set eco_rounds 2
-set eco_route_attempts 4
-set eco_neighbour_reach 3.0
-set eco_setup_margin 0.02
-set eco_slew_margin 10
-set eco_cap_margin 10

@@ -1,6 +1,6 @@
 # Chip-level check of the hand-off views and the integration tables
 
-VIEW_CHECK_VIEWS ?= build/ref-signoff1/views
+VIEW_CHECK_VIEWS ?= $(VIEWS)
 VIEW_CHECK_DIR ?= build/view-check
 VIEW_CHECK_CORNERS ?= slow fast
 VIEW_CHECK_ENV = FLOW_DIR=$(FLOW_DIR) VIEW_CHECK_VIEWS=$(VIEW_CHECK_VIEWS) VIEW_CHECK_OUT=$(VIEW_CHECK_DIR) VIEW_CHECK_INTERFACE=doc/interface.rst

@@ -101,6 +101,7 @@ proc signal_terms {master direction} {
 
 # Layers of the rules
 set trunk_layers {Metal4 Metal5}
+set pin_stub_allowance 1.0
 foreach name [list {*}$trunk_layers $reserved_layer] {
     if {[$tech findLayer $name] eq "NULL"} { missing "layer $name" }
 }
@@ -150,23 +151,49 @@ while {[llength $pending]} {
     dict set clock_nets [$net getName] [list $net $leaf]
 }
 
+# Pin access: a segment below Metal4 that lies within a pin of the net,
+# grown by the stub allowance, is part of the via stack up from that pin.
+set stub_allowance [expr {round($pin_stub_allowance * $dbu)}]
+proc access_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $::stub_allowance}] [expr {[$box yMin] - $::stub_allowance}] \
+            [expr {[$box xMax] + $::stub_allowance}] [expr {[$box yMax] + $::stub_allowance}]]
+    }
+    return $boxes
+}
+proc in_access {boxes x1 y1 x2 y2} {
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 >= $bx1 && $y1 >= $by1 && $x2 <= $bx2 && $y2 <= $by2} { return 1 }
+    }
+    return 0
+}
+
 set trunk_count 0
 set leaf_count 0
 set unrouted {}
 set trunk_offenders {}
 set trunk_patches 0
+set trunk_access 0
 dict for {name entry} $clock_nets {
     lassign $entry net leaf
     if {$leaf} { incr leaf_count; continue }
     incr trunk_count
     set wire [$net getWire]
     if {$wire eq "NULL"} { lappend unrouted $name; continue }
+    set boxes [access_boxes $net]
     foreach shape [wire_shapes $wire] {
         lassign $shape kind layer x1 y1 x2 y2
         set level [$layer getRoutingLevel]
         if {$level >= $clock_low && $level <= $clock_high} continue
         if {$kind eq "patch"} { incr trunk_patches }
         if {$kind ne "segment"} continue
+        if {$level < $clock_low && [in_access $boxes $x1 $y1 $x2 $y2]} {
+            incr trunk_access
+            continue
+        }
         lappend trunk_offenders [format "%s %s (%.3f %.3f) (%.3f %.3f)" $name [$layer getName] \
             [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
     }
@@ -175,6 +202,7 @@ puts "clock nets: [dict size $clock_nets], trunk $trunk_count, leaf $leaf_count"
 if {$trunk_count == 0} { missing "clock trunk nets (no clock tree in the database)" }
 if {[llength $unrouted]} { missing "routing of [llength $unrouted] clock trunk nets: [join [lrange $unrouted 0 $shown-1] {, }]" }
 if {$trunk_patches} { puts "minimum-area patches off [join $trunk_layers { and }] on trunk nets, not counted: $trunk_patches" }
+puts [format "pin access segments below %s on trunk nets, within %.2f um of their pin: %d" [lindex $trunk_layers 0] $pin_stub_allowance $trunk_access]
 puts "clock trunk segments off [join $trunk_layers { and }]: [llength $trunk_offenders]"
 foreach line [lrange $trunk_offenders 0 $shown-1] { puts "  $line" }
 

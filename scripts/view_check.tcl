@@ -1,5 +1,5 @@
 # Chip-level check of the kdet hand-off views at one corner
-foreach {name value} {FLOW_DIR flow VIEW_CHECK_VIEWS build/ref-signoff1/views VIEW_CHECK_OUT build/view-check
+foreach {name value} {FLOW_DIR flow VIEW_CHECK_VIEWS build/kdet/views VIEW_CHECK_OUT build/view-check
     VIEW_CHECK_CORNER slow VIEW_CHECK_INTERFACE doc/interface.rst} {
     if {![info exists ::env($name)]} { set ::env($name) $value }
 }

@@ -1,5 +1,5 @@
 # Runs the view check on damaged copies of the views; the originals must pass and each copy must fail
-foreach {name value} {VIEW_CHECK_VIEWS build/ref-signoff1/views VIEW_CHECK_OUT build/view-check} {
+foreach {name value} {VIEW_CHECK_VIEWS build/kdet/views VIEW_CHECK_OUT build/view-check} {
     if {![info exists ::env($name)]} { set ::env($name) $value }
 }
 set views [file normalize $::env(VIEW_CHECK_VIEWS)]
