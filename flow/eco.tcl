@@ -10,8 +10,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 
 # Round settings
 set eco_rounds 1
-set eco_route_attempts 2
-set eco_neighbour_reach 3.0
 set eco_setup_margin 0.02
 set eco_slew_margin 10
 set eco_cap_margin 10
@@ -71,60 +69,14 @@ proc legalize_changed {before} {
     }
 }
 
-proc unroute_nets_of {inst} {
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
-
-# Nets of changed cells and of the cells beside them lose their wires
-# A new or wider cell can take the access points of the pins beside it.
-proc unroute_changed {changed} {
-    global eco_neighbour_reach
-    set block [ord::get_db_block]
-    set reach [expr {int($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
-    set bucket_width [expr {10 * [$block getDbUnitsPerMicron]}]
-    set buckets [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend buckets "[$box yMin] [expr {[$box xMin] / $bucket_width}]" $inst
-    }
-    set count 0
-    foreach inst $changed {
-        incr count [unroute_nets_of $inst]
-        set box [$inst getBBox]
-        set low [expr {([$box xMin] - $reach) / $bucket_width}]
-        set high [expr {([$box xMax] + $reach) / $bucket_width}]
-        for {set column $low} {$column <= $high} {incr column} {
-            if {![dict exists $buckets "[$box yMin] $column"]} continue
-            foreach neighbour [dict get $buckets "[$box yMin] $column"] {
-                set other [$neighbour getBBox]
-                if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-                incr count [unroute_nets_of $neighbour]
-            }
-        }
-    }
-    return $count
-}
-
-# Detailed routing of the unrouted nets
-# In an incremental run the router gives no access point to the pins of nets
-# that kept their wires. When a worker rips up such a net to clear a
-# violation nearby, it stops with DRT-1231 on one of its pins, or later with
-# DRT-0206 on a net whose pin it never reached. After DRT-1231 the nets of
-# that pin's cell lose their wires and routing starts again. After any other
-# stop, or when the attempts run out, every signal net loses its wires and
-# the whole design is routed again from the global routes.
-proc unroute_all {} {
+# Detailed routing of a round
+# Incremental routing stopped in every trial, because the router gives no
+# access point to the pins of nets that kept their wires and a worker that
+# rips up such a net then stops with DRT-1231 or DRT-0206
+# (runs/2026-12-24-eco-access.rst). Every signal net therefore loses its
+# wires, and the whole design is routed again from the updated global routes.
+proc route_round {name} {
+    global reports
     set count 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
@@ -134,26 +86,8 @@ proc unroute_all {} {
             incr count
         }
     }
-    return $count
-}
-
-proc route_round {name} {
-    global reports eco_route_attempts
-    for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-        if {![catch {detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-            return "incremental, attempt $attempt"
-        }
-        if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> instance pin]} {
-            puts "$name: attempt $attempt stopped: $message"
-            break
-        }
-        set inst [[ord::get_db_block] findInst $instance]
-        if {$inst eq "NULL"} break
-        puts "$name: attempt $attempt stopped on $instance/$pin, [unroute_nets_of $inst] nets of that cell unrouted"
-    }
-    puts "$name: [unroute_all] nets unrouted for a full detailed route"
+    puts "$name: $count nets unrouted"
     detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
-    return "full"
 }
 
 read_extraction $build/8_route.odb $build/8_route.spef
@@ -182,12 +116,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     legalize_changed $before
     global_route -end_incremental
 
-    set changed [changed_cells $before]
-    puts "round $round: [llength $changed] cells new, resized or moved, [unroute_changed $changed] nets unrouted"
+    puts "round $round: [llength [changed_cells $before]] cells new, resized or moved"
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    puts "round $round: routed, [route_round eco_$round]"
+    route_round eco_$round
 
     write_db $build/9_eco_$round.odb
     read_extraction $build/9_eco_$round.odb $build/9_eco_$round.spef

@@ -35,10 +35,17 @@ routed past that point and through its first three iterations
 wires (``_40262_``, ``_40568_``, ``_37602_``, one pin not visited each).
 That is the same cause reached by a different check.
 
-The repair round in ``flow/eco.tcl`` therefore routes incrementally first,
-and after ``DRT-1231`` destroys the wires of every net on the named cell and
-tries once more. After any other stop, or a second ``DRT-1231``, it
-destroys the wires of every signal net and routes the whole design again
-from the global routes. The round also keeps its changes small: the
-database entering it is repaired at the sign-off corners before detailed
-routing, so the round mainly adds hold buffers and antenna diodes.
+A first version of the round routed incrementally, unrouted the named
+cell's nets after ``DRT-1231`` and tried again. On a copy of the signoff-1
+database (``build/ecotest``, 4 threads) its repair changed 2,032 cells, and
+the incremental route stopped on ``_23336_/A1`` once more after about
+20 minutes. The error that Tcl catches carries only ``DRT-1231``, without
+the pin, and a second ``detailed_route`` in the same session went straight
+to pin access on the router's own copy of the design instead of reading the
+database again, so a retry in the session cannot be trusted either.
+
+The repair round in ``flow/eco.tcl`` therefore destroys the wires of every
+signal net after its changes and routes the whole design once from the
+global routes, which ``global_route -end_incremental`` has updated for the
+changed nets. That costs a full detailed route per round, and the round
+runs once by default.

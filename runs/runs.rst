@@ -32,7 +32,21 @@ groute-3   groute    -0.261      -0.695      +0.030     0          n/a    1.582 
 route-1    route     -0.991      -186.2      -0.013     0          0      1.582       18 iterations, extracted
 signoff-1  final     -1.734      -846.1      -0.034     0          0      1.582       full sign-off, no ECO round
 eco-1..3   eco       n/a         n/a         n/a        n/a        n/a    n/a         stopped: DPL-0011, DRT-1231
+place-6    place     +0.134      0.000       n/a        0.099      n/a    1.492       sign-off corners and RC, margin 0.3
+cts-5      cts       -0.025      -0.025      +0.025     n/a        n/a    n/a         gates over 256 registers cloned
+cts-span   cts       -0.027      -0.027      +0.025     n/a        n/a    n/a         trial: also gates over 400 um
+groute-4   groute    -0.479      -5.628      +0.028     0          n/a    n/a         repaired with margin 0.1
+route-2    route     -0.817      -70.835     -0.026     0          0      1.611       18 iterations, flow extraction
+signoff-2  route     -0.817      -70.82      -0.026     0          0      1.611       full sign-off of the routed db
 =========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
+
+From place-6 on, the flow times setup at the slow corner and hold at the
+typical and fast corners with sign-off's capacitance scaling and the
+technology LEF's via resistance (``2026-12-24-correlation.rst``), the
+outline is the frozen 2401.44 x 1500.66 um die, and the record of each run
+is ``2026-12-24-closure.rst``. cts-span is a trial of a second cloning rule
+on the same placement, outside the committed flow
+(``2026-12-24-clock-gates.rst``). groute-4 read -0.890 ns before its repair.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
