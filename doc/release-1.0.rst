@@ -78,7 +78,12 @@ attempts made on it.
   trial and is not yet in the flow.
 * 2,315 clock trunk segments off Metal4 and Metal5 beyond pin access.
 * Three mutants survive, one proved equivalent outside sign-off.
+* The final database after the repair round (signoff-3) reads -2.519 ns
+  setup at slow on 249 endpoints, with hold passing at every corner and
+  42 antenna nets; the round's buffers were sized without parasitics.
+* ``make view-check`` fails on the final views (port hold slack below the
+  model's clock spread).
 * Not run: the kit's extra DRC and density rules, and ``make signoff`` in
   one piece from a clean checkout. The release run of sign-off
-  (``--release``) was not made on this database.
+  (``--release``) was not made.
 

@@ -122,5 +122,26 @@ misses and 92 antenna nets besides the timing, and made these changes::
     [INFO GRT-0015] Inserted 225 diodes.
     [INFO GRT-0302] Inserted 7 jumpers for 4 nets.
 
-It then unrouted every signal net and routed the design again from the
-updated global routes.
+It then unrouted all 92,574 signal nets and routed the design again from
+the updated global routes, to 0 violations in 64 minutes. The round made
+setup worse, not better. The extraction of the rerouted database read::
+
+    eco_1: setup -2.519 ns, total -223.162 ns, hold 0.026 ns, electrical 105, antenna nets 42
+
+Hold, the electrical misses and the antennas improved (0.026 ns, 105 and
+42), but the worst setup path now runs from ``u_label_table.map_reset``
+through a chain of buffers that the round's ``repair_design`` had inserted,
+``fanout22172`` (``sg13g2_buf_1``) driving 268 fF at 1.69 ns of transition
+and ``fanout22169`` (``buf_1``) 198 fF at 1.25 ns, into
+``u_label_table.root_map``. ``repair_design`` warned
+``EST-0027 no estimated parasitics. Using wire load models``: the nets it
+creates have no parasitics in a session that read the SPEF, so it sized the
+new buffers against almost no wire, and the full reroute then gave them
+their real loads. The setup repair after it did not see those nets either.
+
+The next round must give new nets estimated parasitics before sizing
+(``estimate_parasitics -global_routing`` after ``global_route
+-end_incremental`` and a second ``repair_timing`` on them), or leave
+``repair_design`` out of the round and fix the SRAM pins alone by
+``insert_buffer``. The routed database before the round (signoff-2) is
+therefore the better of the two.

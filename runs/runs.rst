@@ -38,6 +38,8 @@ cts-span   cts       -0.027      -0.027      +0.025     n/a        n/a    n/a   
 groute-4   groute    -0.479      -5.628      +0.028     0          n/a    n/a         repaired with margin 0.1
 route-2    route     -0.817      -70.835     -0.026     0          0      1.611       18 iterations, flow extraction
 signoff-2  route     -0.817      -70.82      -0.026     0          0      1.611       full sign-off of the routed db
+eco-4      final     -2.519      -223.16     +0.026     0          0      1.614       repair round, full reroute
+signoff-3  final     -2.519      -223.2      +0.026     0          0      1.614       full sign-off --record, final db
 =========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
