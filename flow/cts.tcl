@@ -27,9 +27,10 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # Large clock gates split by placement
 # A gate with thousands of registers spread over a millimetre gets a subtree
 # of eight levels, and every other branch is then padded up to it. Such a
-# gate is cloned, one clone for each group of at most clone_sinks registers,
-# and the registers go to the clone of their own k-means group, so that each
-# clone drives a compact subtree and the upper tree reaches the clones.
+# gate is cloned, one clone for each clone_sinks registers or each clone_span
+# um of its registers' spread, whichever needs more, and the registers go to
+# the clone of their own k-means group, so that each clone drives a compact
+# subtree and the upper tree reaches the clones.
 proc location_of {iterm} {
     lassign [[$iterm getInst] getLocation] x y
     return [list $x $y]
@@ -74,6 +75,7 @@ proc kmeans_groups {points count} {
     return [list $groups $centres]
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set clones 0
 foreach gate [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
@@ -82,12 +84,18 @@ foreach gate [$block getInsts] {
     foreach iterm [$gclk getITerms] {
         if {[$iterm getInst] ne $gate} { lappend loads $iterm }
     }
-    set count [expr {int(ceil([llength $loads] / double($clone_sinks)))}]
-    if {$count < 2} continue
     set points {}
+    set xs {}
+    set ys {}
     foreach iterm $loads {
         lappend points [concat [location_of $iterm] [list $iterm]]
+        lappend xs [lindex [location_of $iterm] 0]
+        lappend ys [lindex [location_of $iterm] 1]
     }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set count [expr {max(int(ceil([llength $loads] / double($clone_sinks))), int(ceil($span / $clone_span)))}]
+    set count [expr {min($count, [llength $loads] / $clone_minimum)}]
+    if {$count < 2} continue
     lassign [kmeans_groups $points $count] groups centres
     set index 0
     foreach group $groups centre $centres {
@@ -261,14 +269,71 @@ foreach inst [$block getInsts] {
 }
 puts "builder delay buffers removed: $removed"
 
+# Registers on trunk nets
+# The builder leaves a few registers on a net that also drives tree buffers,
+# hundreds of microns from its driver (234 ps of clock pin slew at typical in
+# the first closure pass). Each such register moves to the nearest leaf net
+# below that trunk with room under the fanout limit, so that it is clocked at
+# the leaf level like its neighbours.
+proc is_tree_buffer {inst} {
+    return [expr {[string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+proc is_pure_leaf {net} {
+    foreach iterm [clock_loads $net] {
+        if {![is_clock_sink $iterm]} { return 0 }
+    }
+    return 1
+}
+set moved 0
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set buffers 0
+    foreach iterm [clock_loads $net] {
+        if {[is_clock_sink $iterm]} {
+            if {![[[$iterm getInst] getMaster] isBlock]} { lappend sinks $iterm }
+        } elseif {[is_tree_buffer [$iterm getInst]]} {
+            incr buffers
+        }
+    }
+    if {$buffers && [llength $sinks]} { lappend trunk_nets [list $net $sinks] }
+}
+foreach entry $trunk_nets {
+    lassign $entry net sinks
+    set leaves {}
+    foreach driver [leaf_drivers $net] {
+        if {[$driver getNet] ne $net && [is_pure_leaf [$driver getNet]]} { lappend leaves $driver }
+    }
+    foreach sink $sinks {
+        lassign [iterm_center $sink] sink_x sink_y
+        set best ""
+        set best_distance 1e18
+        foreach driver $leaves {
+            if {[llength [clock_loads [$driver getNet]]] >= $fanout_limit} continue
+            lassign [iterm_center $driver] x y
+            set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+            if {$distance < $best_distance} {
+                set best $driver
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "register [[$sink getInst] getName] stays on trunk net [$net getName]: no leaf net with room"
+            continue
+        }
+        $sink disconnect
+        $sink connect [$best getNet]
+        incr moved
+    }
+}
+puts "registers moved from trunk nets to leaf nets: $moved"
+
 # Repeater chains
 # Along long trunks the builder places a buffer every 100 um. With the trunk
 # on Metal4 and Metal5 the wire is cheap and each extra buffer costs about
 # 0.12 ns at the slow corner, so a tree buffer whose only load is another
 # tree buffer is taken out.
-proc is_tree_buffer {inst} {
-    return [expr {[string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
 set removed 0
 foreach inst [$block getInsts] {
     if {![is_tree_buffer $inst]} continue
@@ -514,10 +579,43 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3 > $reports/cts_latency.txt
 report_stage_timing cts_built
 
+# SRAM inputs apart for hold
+# Synthesis merges equal registers, so one register can drive an SRAM input
+# and a wide decode at once. Hold repair then put the SRAM's hold delay on
+# the register's output (0.69 ns on the label register that also writes the
+# previous-line SRAM), and every decode path paid it. Each SRAM input pin
+# with hold slack below macro_isolate_slack and other loads on its net gets a
+# buffer of its own, so that hold repair delays that pin alone.
+proc isolate_macro_inputs {threshold} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slack [get_property $pin slack_min]
+            if {$slack eq "INF" || $slack >= $threshold} continue
+            set name "macro_in_[incr ::macro_isolated]"
+            set dbu [$block getDbUnitsPerMicron]
+            set location [lmap value [iterm_center $iterm] {expr {$value / double($dbu)}}]
+            insert_buffer -buffer_cell $::macro_isolate_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net -location $location
+            incr count
+        }
+    }
+    puts "SRAM input pins given a buffer of their own for hold: $count"
+}
+set macro_isolated 0
+
 # Timing repair
 repair_timing -setup -setup_margin $setup_slack_margin -skip_last_gasp
 detailed_placement
 remove_rebuffer_chains $setup_slack_margin
+estimate_parasitics -placement
+isolate_macro_inputs $macro_isolate_slack
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_slack_margin
 detailed_placement

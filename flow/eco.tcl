@@ -2,7 +2,10 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 
-open_stage $build/8_route.odb 1
+# ECO_RESUME=1 takes the round's routed database, written before its antenna
+# pass, and finishes from there: for a pass that stopped.
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
+open_stage [expr {$resume ? "$build/9_eco_1_routed.odb" : "$build/8_route.odb"}] 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 apply_padding
@@ -11,8 +14,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # Round settings
 set eco_rounds 1
 set eco_setup_margin 0.02
-set eco_slew_margin 10
-set eco_cap_margin 10
+# Setup repair on extracted parasitics resizes and swaps pins only. New nets
+# would have no parasitics in this session (EST-0027), and the first closure
+# pass, which let repair_design and repair_timing buffer here, lost 1.7 ns
+# through buf_1 chains sized for wires they never saw.
+set eco_setup_moves "sizeup,swap"
+# SRAM pins: the Liberty limits are 0.595 ns of input slew at slow (0.38 at
+# fast) and 64 fF on an output. A pin over these fractions of them gets a
+# driver of its own beside it.
+set macro_slew_target 0.40
+set macro_load_target 0.040
+set macro_pin_buffer sg13g2_buf_4
 
 # Extraction of a written database, in a session of its own
 proc read_extraction {odb spef} {
@@ -69,6 +81,83 @@ proc legalize_changed {before} {
     }
 }
 
+# SRAM pins
+# Tied SRAM inputs share one tie cell, whose wire then breaks the SRAM's slew
+# limit (0.69 ns against 0.595 at slow on the BIST address of u_moment0).
+# Each such pin gets a tie cell of its own beside it. A driven input over the
+# slew target gets a buffer beside it, and an output whose net is over the
+# load target a buffer that takes all its loads.
+proc pin_location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc net_load {net_name} {
+    sta::redirect_string_begin
+    report_net -digits 4 $net_name
+    set text [sta::redirect_string_end]
+    # One figure, or the range over the loads' rise and fall capacitance
+    if {![regexp {Total capacitance: ([\d.]+)(-([\d.]+))?} $text -> low range high]} {
+        error "no total capacitance for net $net_name in: $text"
+    }
+    return [expr {$range eq "" ? $low : $high}]
+}
+
+proc repair_macro_pins {} {
+    global macro_slew_target macro_load_target macro_pin_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ties 0
+    set inputs 0
+    set outputs 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[$iterm isInputSignal]} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver $other }
+                }
+                if {[get_property $pin slew_max] <= $macro_slew_target} continue
+                if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    lassign [pin_location $iterm] x y
+                    set name "macro_tie_[incr ::macro_ties]"
+                    set tie [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+                    set tie_net [odb::dbNet_create $block ${name}_net]
+                    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+                    $iterm disconnect
+                    $iterm connect $tie_net
+                    $tie setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+                    $tie setPlacementStatus PLACED
+                    incr ties
+                } else {
+                    insert_buffer -buffer_cell $macro_pin_buffer -load_pins $pin \
+                        -buffer_name macro_slew_[incr ::macro_buffers] -location [pin_location $iterm]
+                    incr inputs
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                if {[net_load [get_full_name [get_nets -of_objects $pin]]] <= $macro_load_target} continue
+                set loads {}
+                foreach other [$net getITerms] {
+                    if {$other ne $iterm} {
+                        lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+                    }
+                }
+                insert_buffer -buffer_cell $macro_pin_buffer -load_pins $loads \
+                    -buffer_name macro_load_[incr ::macro_buffers] -location [pin_location $iterm]
+                incr outputs
+            }
+        }
+    }
+    puts "SRAM pins: $ties tie cells of their own, $inputs input buffers, $outputs output buffers"
+}
+set macro_ties 0
+set macro_buffers 0
+
 # Detailed routing of a round
 # Incremental routing stopped in every trial, because the router gives no
 # access point to the pins of nets that kept their wires and a worker that
@@ -90,43 +179,78 @@ proc route_round {name} {
     detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-read_extraction $build/8_route.odb $build/8_route.spef
-report_stage_timing routed
-set misses [round_misses routed]
+# Antenna pass on the round's own wires
+# Diodes chosen on the old wires before the reroute left 42 nets over the
+# ratio on the new ones in the first closure pass, so the round checks its
+# new wires, adds diodes and jumpers for them and routes the changed nets in
+# the same session, as the router still holds the design.
+proc antenna_pass {name} {
+    global reports
+    set before [cell_states]
+    repair_antennas -iterations 1 -ratio_margin 10
+    legalize_changed $before
+    puts "$name antenna pass: [llength [changed_cells $before]] cells new or moved"
+    detailed_route -output_drc $reports/${name}_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+set rounds_run 0
+if {$resume} {
+    set rounds_run 1
+    puts "resumed from the routed database of round 1, without its antenna pass"
+} else {
+    read_extraction $build/8_route.odb $build/8_route.spef
+    report_stage_timing routed
+    set misses [round_misses routed]
+}
 
 # Repair rounds
-set rounds_run 0
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+for {set round 1} {!$resume && $round <= $eco_rounds} {incr round} {
     lassign $misses wns hold electrical antennas
     if {$wns >= 0 && $hold >= 0 && $electrical == 0 && $antennas == 0} break
     set before [cell_states]
 
+    # Fill goes in again after routing.
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
+    repair_macro_pins
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves -skip_last_gasp -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_slack_margin -skip_buffer_removal
     legalize_changed $before
     global_route -end_incremental
+    report_stage_timing eco_${round}_repaired
 
-    # Diodes go in beside their gates without padding, so they are
-    # legalized once more.
+    # Diodes for the old wires go in beside their gates without padding, so
+    # they are legalized once more.
     repair_antennas -iterations 3 -ratio_margin 30
     global_route -start_incremental
     legalize_changed $before
     global_route -end_incremental
 
     puts "round $round: [llength [changed_cells $before]] cells new, resized or moved"
-    filler_placement $fill_cells
     global_connect
     check_placement -verbose
     route_round eco_$round
+    write_db $build/9_eco_${round}_routed.odb
 
-    write_db $build/9_eco_$round.odb
-    read_extraction $build/9_eco_$round.odb $build/9_eco_$round.spef
-    report_stage_timing eco_$round
-    set misses [round_misses eco_$round]
+    check_antennas -report_file $reports/eco_${round}_routed_antennas.txt
+    set routed_antennas [ant::antenna_violation_count]
+    puts "eco_$round routed: antenna nets $routed_antennas"
+    if {$routed_antennas > 0 && [catch {antenna_pass eco_$round} message]} {
+        puts "eco_$round antenna pass stopped: $message"
+        puts "rerun with ECO_RESUME=1 to finish from 9_eco_${round}_routed.odb"
+        exit 1
+    }
     incr rounds_run
+}
+
+if {$rounds_run} {
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    write_db $build/9_eco_$rounds_run.odb
+    read_extraction $build/9_eco_$rounds_run.odb $build/9_eco_$rounds_run.spef
+    report_stage_timing eco_$rounds_run
+    round_misses eco_$rounds_run
 }
 puts "repair rounds run: $rounds_run"
 

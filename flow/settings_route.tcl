@@ -15,8 +15,12 @@ set cts_buffer_distance 100
 # Clock gates cluster four to a leaf buffer within 100 um
 set cts_gate_cluster_size 4
 set cts_gate_cluster_diameter 100
-# Clock gates with more registers than this are cloned by placement
+# Clock gates are cloned by placement: one clone for each clone_sinks
+# registers or each clone_span um of the larger side of their registers' box,
+# whichever gives more, with at least clone_minimum registers a clone
 set clone_sinks 256
+set clone_span 400.0
+set clone_minimum 16
 # A macro clock pin joins a leaf net within this reach, in um, or gets a leaf buffer of its own
 set macro_clock_reach 120
 
@@ -34,6 +38,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_slack_margin 0.3
 set global_route_setup_margin 0.1
 set hold_slack_margin 0.03
+# SRAM inputs with less hold slack than this get a buffer of their own
+set macro_isolate_slack 0.1
+set macro_isolate_buffer sg13g2_buf_1
 
 # Tree buffers move to the centre of their loads in this many passes
 set centre_passes 4
