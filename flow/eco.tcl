@@ -25,6 +25,8 @@ set eco_setup_moves "sizeup,swap"
 set macro_slew_target 0.40
 set macro_load_target 0.040
 set macro_pin_buffer sg13g2_buf_4
+# Leaf size of the clock tree
+set trunk_leaf_buffer sg13g2_buf_8
 
 # Extraction of a written database, in a session of its own
 proc read_extraction {odb spef} {
@@ -158,6 +160,40 @@ proc repair_macro_pins {} {
 set macro_ties 0
 set macro_buffers 0
 
+# Registers still on trunk nets
+# The clock stage moves registers off trunk nets onto a leaf net with room;
+# where every leaf net nearby was full, a register stays on the trunk
+# (six in the second closure pass), and a long trunk wire then breaks the
+# clock pin slew limit. Each such register gets a leaf buffer of its own, of
+# the tree's leaf size, beside it.
+proc leaf_buffer_trunk_registers {} {
+    global trunk_leaf_buffer
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set trunk 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match clkbuf_* [$inst getName]]} { set trunk 1 }
+            if {[string match sg13g2_*df* $master]} { lappend registers $iterm }
+        }
+        if {!$trunk} continue
+        foreach iterm $registers {
+            set inst [$iterm getInst]
+            insert_buffer -buffer_cell $trunk_leaf_buffer -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+                -buffer_name trunk_leaf_[incr ::trunk_leaves] -location [pin_location $iterm]
+            [$iterm getNet] setSigType CLOCK
+            incr count
+        }
+    }
+    puts "registers on trunk nets given a leaf buffer: $count"
+}
+set trunk_leaves 0
+
 # Detailed routing of a round
 # Incremental routing stopped in every trial, because the router gives no
 # access point to the pins of nets that kept their wires and a worker that
@@ -213,6 +249,7 @@ for {set round 1} {!$resume && $round <= $eco_rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
     repair_macro_pins
+    leaf_buffer_trunk_registers
     repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves -skip_last_gasp -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_slack_margin -skip_buffer_removal
     legalize_changed $before
