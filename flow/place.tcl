@@ -44,6 +44,15 @@ source $build/2_floorplan_pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Port buffers
+# Sign-off asks for a buffer or pad at each port that switches. Each such
+# port gets a sg13g2_buf_4 of its own, between the pin and the register or
+# gate behind it, so a chip-level driver or load meets one known cell.
+# buffer_ports leaves the clock ports out; their root buffers sit at the
+# pins after the clock stage. It follows the scan stitch, which connects
+# scan_in and scan_out.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # Global placement
 # Timing-driven placement is left off: with every scan flop on one scan_en
 # net its virtual repair buffers the enable tree on each pass.
