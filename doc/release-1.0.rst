@@ -34,24 +34,25 @@ insertion delay, supply and feed points, keep-outs and test access.
 Figures
 -------
 
-The figures come from signoff-2, ``signoff run`` on the routed database of
-commit 656e993 before the final stage's repair round (Closure run on the
-frozen RTL, in ``runs/``).
+The figures come from signoff-5, ``signoff run --record`` on the final
+database that ``make final`` wrote with the flow of commit 6ac62c6 (Second
+closure pass on the frozen RTL, in ``runs/``).
 
 ================================  ==========================================
 Figure                            Value
 ================================  ==========================================
-Setup, func, slow / typ / fast    -0.817 / +2.368 / +2.959 ns
-Setup, shift, slow / typ / fast   +5.553 / +6.618 / +7.193 ns
-Hold, both modes, slow/typ/fast   -0.018 / -0.019 / -0.026 ns
-Clock insertion delay (clk)       2.954 ns max, 2.439 ns mean at slow
-Clock skew (clk)                  0.842 ns (make clock-tree), 0.802 ns (sign-off)
-Static IR drop                    0.19% (2.31 mV), 90.2 mW
+Setup, func, slow / typ / fast    -0.593 / +2.217 / +2.866 ns
+Setup, shift, slow / typ / fast   +5.365 / +6.551 / +7.162 ns
+Hold, both modes, slow/typ/fast   +0.113 / +0.070 / +0.033 ns
+Clock insertion delay (clk)       2.493 ns max, 2.093 ns mean at slow
+Clock skew (clk)                  0.556 ns (make clock-tree), 0.530 ns (sign-off)
+Static IR drop                    0.19% (2.25 mV), 89.9 mW
 DRC, LVS, router                  0 markers, clean, 0 violations
-Antenna                           92 nets over the ratio
-Cells                             75,359 logic, 92,294 placed, 1.611 mm²
+Slew, capacitance, fanout         within every limit
+Antenna                           2 nets over the ratio
+Cells                             88,231 synthesized, 92,365 placed, 1.617 mm²
 Die, core                         2401.44 x 1500.66 um, 2374.56 x 1485.54 um
-Bench, coverage, mutants          12 runs in 9.0 s, 100%, 29 of 30
+Bench, coverage, mutants          12 runs, 100%, 29 of 30
 ================================  ==========================================
 
 
@@ -61,29 +62,19 @@ Open items
 Each item stands in ``signoff/pending`` with its figure, cause and the
 attempts made on it.
 
-* Setup at slow, -0.817 ns on 307 endpoints, in the label table's flag
-  vectors fed from ``u_labeler.prev_write_label`` and in the moments unit's
-  record selects. The repair round on the extracted database reads
-  -0.056 ns before its reroute.
-* Hold, one SRAM data input (``u_moment1`` ``A_DIN[62]``) 18 to 26 ps short
-  at every corner. The repair round adds 32 hold buffers.
-* 92 antenna nets, worst ratio 207 against 200. The repair round adds
-  225 diodes.
-* 14 tied SRAM BIST inputs over their slew limit and two SRAM outputs over
-  their 64 fF load limit.
-* One register's clock pin slew of 236 ps against 150 ps at typical, on a
-  register that the tree builder left on a trunk net.
-* Clock insertion delay 2.954 ns against 2.7 ns. Cloning gates by their
-  registers' spread reached 2.809 ns at the clock stage's estimate in a
-  trial and is not yet in the flow.
-* 2,315 clock trunk segments off Metal4 and Metal5 beyond pin access.
+* Setup at slow, -0.593 ns on 34 endpoints (2.818 ns in all), all in the
+  label table: ``u_label_table.pass_pair[0]`` into the pair registers
+  through two stages of fan-out buffers, then the seeded flags behind
+  ``out_busy_label`` and ``u_labeler.dec_loser``.
+* 2 antenna nets, ratios 312.4 and 271.1 against 200.
+* 136 ports meet a register or gate with no buffer between. The placement
+  stage buffers them from commit 8b10e80 on, which was not yet taken
+  through routing.
+* 2,036 clock trunk segments off Metal4 and Metal5 beyond pin access.
 * Three mutants survive, one proved equivalent outside sign-off.
-* The final database after the repair round (signoff-3) reads -2.519 ns
-  setup at slow on 249 endpoints, with hold passing at every corner and
-  42 antenna nets; the round's buffers were sized without parasitics.
-* ``make view-check`` fails on the final views (port hold slack below the
-  model's clock spread).
+* The views, ``make view-check`` (which failed on the first pass's views),
+  the scan, test-mode and capture checks and the risk analyses were not run
+  again on this final database.
 * Not run: the kit's extra DRC and density rules, and ``make signoff`` in
   one piece from a clean checkout. The release run of sign-off
   (``--release``) was not made.
-

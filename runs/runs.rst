@@ -40,6 +40,12 @@ route-2    route     -0.817      -70.835     -0.026     0          0      1.611 
 signoff-2  route     -0.817      -70.82      -0.026     0          0      1.611       full sign-off of the routed db
 eco-4      final     -2.519      -223.16     +0.026     0          0      1.614       repair round, full reroute
 signoff-3  final     -2.519      -223.2      +0.026     0          0      1.614       full sign-off --record, final db
+cts-6      cts       -0.030      -0.030      +0.030     n/a        n/a    n/a         clones by spread, trunk moves
+groute-5   groute    -0.663      -6.976      +0.030     0          n/a    n/a         repaired with margin 0.1
+route-3    route     -0.846      -80.06      +0.021     0          0      1.614       16 iterations, flow extraction
+signoff-4  route     -0.846      -80.06      +0.024     0          0      1.614       layout, decks, timing of routed db
+eco-5      final     -0.593      -2.818      +0.029     0          0      1.617       sizing-only round, full reroute
+signoff-5  final     -0.593      -2.818      +0.033     0          0      1.617       full sign-off --record, final db
 =========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -49,6 +55,11 @@ outline is the frozen 2401.44 x 1500.66 um die, and the record of each run
 is ``2026-12-24-closure.rst``. cts-span is a trial of a second cloning rule
 on the same placement, outside the committed flow
 (``2026-12-24-clock-gates.rst``). groute-4 read -0.890 ns before its repair.
+cts-6 onwards is the second closure pass from an empty build folder, with
+the clock stage and repair round of commits d891ce4 and 6ac62c6
+(``2026-12-24-closure-pass2.rst``); groute-5 read -1.118 ns before its
+repair, and route-3 is the repair round's extraction of the routed
+database (hold at fast; signoff-4 reads the same setup figure).
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
