@@ -172,7 +172,12 @@ endpoints, 2.818 ns in all, all in the label table), electrical (only the
 ratios 312.4 and 271.1 against 200). ``clocks`` failed only because the
 pending list still held its row from signoff-3 although every clocks item
 passed; the row was removed and the run repeated with the same database
-(signoff-5b below). The LVS short of signoff-4 is gone: the full reroute
+(signoff-5b). signoff-5b, the same command on the same database with the
+row removed, read the same figures and ended::
+
+    SIGNOFF OPEN kdet (not signed off): 26 passed; open: antenna, slack, electrical
+
+The LVS short of signoff-4 is gone: the full reroute
 gave that net another access.
 
 Project checks on the final database:

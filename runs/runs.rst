@@ -46,6 +46,7 @@ route-3    route     -0.846      -80.06      +0.021     0          0      1.614 
 signoff-4  route     -0.846      -80.06      +0.024     0          0      1.614       layout, decks, timing of routed db
 eco-5      final     -0.593      -2.818      +0.029     0          0      1.617       sizing-only round, full reroute
 signoff-5  final     -0.593      -2.818      +0.033     0          0      1.617       full sign-off --record, final db
+signoff-5b final     -0.593      -2.818      +0.033     0          0      1.617       same, stale clocks row removed
 =========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
