@@ -11,7 +11,9 @@ include flow/pictures.mk
 include flow/proofs.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
+# make signoff records its figures; the release run adds --release
+SIGNOFF_FLAGS ?= --record
 CASES := workload merges shift limits core_reset closing overloads random_a random_b backpressure
 
 .PHONY: all ci model-check function early signoff clock-tree clock-tree-selftest
@@ -45,7 +47,7 @@ clock-tree-selftest: $(BUILD_DIR)/6_cts.odb
 # the target fails if any of them failed.
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run signoff/kdet.toml --out build/signoff/kdet -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/kdet.toml $(SIGNOFF_FLAGS) --out build/signoff/kdet -j $(SIGNOFF_JOBS) || status=1; \
 	for check in views acceptance acceptance-selftest clock-tree clock-tree-selftest scan-flush scan-flush-selftest xcheck xcheck-selftest \
 		view-check view-check-selftest scan-chains scan-chains-selftest test-mode-check test-mode-check-selftest \
 		capture-test capture-test-selftest metal5-usage metal5-usage-selftest padding-density padding-density-selftest \

@@ -7,7 +7,7 @@
 DESIGN_TOP ?= kdet
 DESIGN_JSON ?= design.json
 MUL_LANES ?= 2
-THREADS ?= 8
+THREADS ?= 12
 BUILD_DIR ?= build/kdet
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
 ORFS_FLOW ?= /opt/orfs/flow

@@ -31,6 +31,14 @@ foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 foreach file $files { read_verilog -defer -sv $file }
 hierarchy -check -top $top -chparam MUL_LANES $::env(MUL_LANES)
 
+# Registers that the RTL marks keep are copies of one register that drive
+# separate banks of a wide lookup (the label table's pair lookup). Their
+# flop cells get keep too, so that opt_merge does not join the copies.
+yosys proc
+select -set kept_regs w:* a:keep %i %ci1 t:\$adff t:\$dff t:\$adffe t:\$dffe %u %u %u %i
+setattr -set keep 1 @kept_regs
+tee -o $reports/synth_kept_regs.txt select -count @kept_regs
+
 # Generic synthesis, hierarchy kept for the unit report
 synth -top $top -run :fine
 synth -top $top -run fine:check -extra-map $::env(ORFS_FLOW)/platforms/common/lcu_kogge_stone.v

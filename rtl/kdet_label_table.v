@@ -276,18 +276,75 @@ module kdet_label_table (
     // flush_done follows the line's last limit_valid.
     wire [255:0] closing_ahead = in_use & ~lost & ~closed & (~touched | limit);
     wire [255:0] retiring_ahead = touched & limit;
-    wire [6:0]   ahead_pair = passing ? pass_pair + 7'd1 : 7'd0;
+    // The pair looked up ahead is passing ? pass_pair + 1 : 0. It is kept in registers loaded from the
+    // pass counter's next state, one copy for each bank of 16 pairs and one for the bank select, so that
+    // no adder and no select net of the whole lookup lies in front of the pair registers.
+    localparam integer AHEAD_BANKS = 8;
+    reg          passing_next;
+    reg  [6:0]   pass_pair_next;
+    wire [6:0]   ahead_pair_next = passing_next ? pass_pair_next + 7'd1 : 7'd0;
+    (* keep *) reg [4*AHEAD_BANKS-1:0] ahead_low;
+    (* keep *) reg [2:0] ahead_bank;
+    wire [2*AHEAD_BANKS-1:0] bank_loser;
+    wire [2*AHEAD_BANKS-1:0] bank_closing;
+    wire [2*AHEAD_BANKS-1:0] bank_retiring;
+    genvar       bank;
+
+    generate
+        for (bank = 0; bank < AHEAD_BANKS; bank = bank + 1) begin : g_ahead
+            wire [31:0] bank_loser_held = loser_held[32*bank +: 32];
+            wire [31:0] bank_closing_ahead = closing_ahead[32*bank +: 32];
+            wire [31:0] bank_retiring_ahead = retiring_ahead[32*bank +: 32];
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    ahead_low[4*bank +: 4] <= 4'd0;
+                else
+                    ahead_low[4*bank +: 4] <= ahead_pair_next[3:0];
+            end
+
+            assign bank_loser[2*bank +: 2] = bank_loser_held[2*ahead_low[4*bank +: 4] +: 2];
+            assign bank_closing[2*bank +: 2] = bank_closing_ahead[2*ahead_low[4*bank +: 4] +: 2];
+            assign bank_retiring[2*bank +: 2] = bank_retiring_ahead[2*ahead_low[4*bank +: 4] +: 2];
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            ahead_bank <= 3'd0;
             pair_loser <= 2'd0;
             pair_closing <= 2'd0;
             pair_retiring <= 2'd0;
         end else begin
-            pair_loser <= loser_held[2*ahead_pair +: 2];
-            pair_closing <= closing_ahead[2*ahead_pair +: 2];
-            pair_retiring <= closing_ahead[2*ahead_pair +: 2] & retiring_ahead[2*ahead_pair +: 2];
+            ahead_bank <= ahead_pair_next[6:4];
+            pair_loser <= bank_loser[2*ahead_bank +: 2];
+            pair_closing <= bank_closing[2*ahead_bank +: 2];
+            pair_retiring <= bank_closing[2*ahead_bank +: 2] & bank_retiring[2*ahead_bank +: 2];
         end
+    end
+
+    // Next state of the pass counter
+    always @(*) begin
+        passing_next = passing;
+        pass_pair_next = pass_pair;
+        case (gap_state)
+            GAP_IDLE: begin
+                pass_pair_next = 7'd0;
+                if (line_done | next_line_waiting)
+                    passing_next = next_line_waiting ? next_line_overrun : line_overrun;
+            end
+            GAP_FLUSH: begin
+                if (flush_seen)
+                    passing_next = 1'b1;
+            end
+            GAP_PASS: begin
+                pass_pair_next = pass_pair + 7'd1;
+                if (pass_pair == 7'd127)
+                    passing_next = 1'b0;
+            end
+            default: begin
+            end
+        endcase
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -303,6 +360,9 @@ module kdet_label_table (
             flush_seen <= 1'b0;
             map_reset <= 1'b0;
         end else begin
+            passing <= passing_next;
+            pass_pair <= pass_pair_next;
+
             if (line_done & (gap_state != GAP_IDLE)) begin
                 next_line_waiting <= 1'b1;
                 next_line_overrun <= line_overrun;
@@ -314,12 +374,10 @@ module kdet_label_table (
 
             case (gap_state)
                 GAP_IDLE: begin
-                    pass_pair <= 7'd0;
                     if (line_done | next_line_waiting) begin
                         gap_overrun <= next_line_waiting ? next_line_overrun : line_overrun;
                         gap_line <= next_line_waiting ? next_line_index : line_index;
                         next_line_waiting <= 1'b0;
-                        passing <= next_line_waiting ? next_line_overrun : line_overrun;
                         if (next_line_waiting ? next_line_overrun : line_overrun)
                             gap_state <= GAP_PASS;
                         else
@@ -331,14 +389,11 @@ module kdet_label_table (
                     // limit vector before the first pair's flags are looked up.
                     if (flush_seen) begin
                         flush_seen <= 1'b0;
-                        passing <= 1'b1;
                         gap_state <= GAP_PASS;
                     end
                 end
                 GAP_PASS: begin
-                    pass_pair <= pass_pair + 7'd1;
                     if (pass_pair == 7'd127) begin
-                        passing <= 1'b0;
                         map_reset <= 1'b1;
                         gap_state <= GAP_FINISH;
                     end
