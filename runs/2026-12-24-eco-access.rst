@@ -5,8 +5,8 @@ The ECO trials of the first pass stopped in detailed routing on::
 
     [ERROR DRT-1231] Pin u_label_table._23336_/A1 does not have access point
 
-We repeated the third trial on a copy of its routed database (``build/eco``)
-and kept the database just before ``detailed_route``. The cell and its
+The third trial was repeated on a copy of its routed database (``build/eco``),
+keeping the database just before ``detailed_route``. The cell and its
 surroundings are exactly as the first routing left them:
 
 ===========================  ===========================================  ===========================================

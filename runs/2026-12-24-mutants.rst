@@ -121,8 +121,8 @@ differ and reach ``reg_red``, ``reg_green`` and ``reg_blue`` with
 to ``dec_dark``, and the moments unit adds ``pixel_dark`` only on
 ``run_starts`` or ``run_continues``, which both need ``pixel_valid``.
 
-We tried a direct miter of two whole registration copies first. When we
-stopped it after about 30 minutes, PDR had proved 19 of its 39 assertions.
+A direct miter of two whole registration copies was tried first. When it
+was stopped after about 30 minutes, PDR had proved 19 of its 39 assertions.
 None of the five gained data outputs was among them, because they sit behind
 the 8 x 8 gain multipliers. Sign-off's own proof of this mutant
 (``proofs/proof108.log``) is empty after its 20 s limit, so the draw still
@@ -165,8 +165,8 @@ later. The ports show this only if the next line needs a new label and no
 other label is free. The model rejects such a case, because the allocation
 depends on when the record is read, and the bench does not see the cycle of
 the read. The report streams of the six cases above are identical with and
-without this mutant. We did not build a case for it, and we did not show by
-simulation that the design can reach it.
+without this mutant. No case was built for it, and no simulation showed
+that the design can reach it.
 
 Files and checks
 ----------------

@@ -4,7 +4,7 @@ Metal5 across the macro field and padding in the moments unit
 The statement of work names two physical risks for this block. West-to-east
 data may have to cross the SRAM rows on the Metal5 tracks that the grid, the
 clock trunks and the reserved tracks also claim. Padding may also raise the
-local density of the flop-heavy moment accumulators. We measured both on the
+local density of the flop-heavy moment accumulators. Both were measured on the
 routed database of the first full sign-off (signoff-1, the frozen copy
 ``build/ref-signoff1/9_final.odb``, with ``7_groute.odb`` and the flow's own
 extraction ``9_final.spef`` from the same run). The scripts take their
@@ -62,7 +62,7 @@ Only row 2 carries signal wire over a macro: 19 nets with 1,381.6 um over
 ``u_prev_line`` and ``u_equiv``, none of which crosses a macro from edge to
 edge. Rows 1, 3 and 4 carry none, and no trunk runs over any macro. No route
 crosses an SRAM from edge to edge on Metal5. The floorplan keeps the east
-ends of the rows open for routes between the streets, but we did not trace
+ends of the rows open for routes between the streets, but the analysis did not trace
 where those routes run. No trunk wire lies on a track beside a reserved
 one, in any band. That matters because a chip wire on a
 reserved track would leave 0.22 um to a neighbouring trunk, whose rule asks

@@ -1,7 +1,7 @@
 Test hand-off: scan chains, test-mode rules and a capture test
 ==============================================================
 
-We ran three new checks of the test hand-off on the routed database of the
+Three new checks of the test hand-off ran on the routed database of the
 first full sign-off (signoff-1, the copy in ``build/ref-signoff1/``). They are
 in ``flow/test_handoff.mk``. The database and netlists come in through the
 make variables ``TEST_ODB``, ``TEST_NETLIST`` and ``TEST_SYNTH_NETLIST``, and
@@ -96,7 +96,7 @@ pins, through the open clock gates, and the state is shifted out while the
 next pattern goes in. The expected state does not come from the netlist under
 test. The synthesized netlist ``1_synth.v`` runs in the same bench, with its
 flops on a model that can be loaded. It gets the same state by register name
-and the same inputs, and we read its state after one edge. The outputs just
+and the same inputs, and its state is read after one edge. The outputs just
 before the edge are compared too. Both runs use the same SRAM models, which
 return a word drawn from the instance and pattern and print their inputs at
 the capture edge.

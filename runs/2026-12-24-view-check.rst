@@ -1,7 +1,7 @@
 Chip-level check of the hand-off views
 ======================================
 
-We read the hand-off views of the first full sign-off (signoff-1, the copy
+The hand-off views of the first full sign-off were read (signoff-1, the copy
 in ``build/ref-signoff1/views/``) as a chip team would: the kit's technology
 and cell LEF, the abstract and one timing model at a time in an empty
 OpenROAD session, with a small chip netlist that holds two ``kdet``
