@@ -24,11 +24,18 @@ report_stage_timing global_route
 
 # Repair on routed wires
 # Changed and new nets are routed again at the end of the round.
+# The nets that the first repair and the chain removal changed are routed
+# before timing reads global routes again: inside an open incremental
+# session their routes could not be restored from the guides (GRT-0304),
+# and repair_timing then stopped (RSZ-0074) on one of them.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $global_route_setup_margin -skip_last_gasp
 remove_rebuffer_chains $global_route_setup_margin
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $global_route_setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_slack_margin
 detailed_placement
