@@ -34,23 +34,25 @@ insertion delay, supply and feed points, keep-outs and test access.
 Figures
 -------
 
-The figures come from signoff-5, ``signoff run --record`` on the final
-database that ``make final`` wrote with the flow of commit 6ac62c6 (Second
-closure pass on the frozen RTL, in ``runs/``).
+The figures come from signoff-6, ``signoff run --record`` on the final
+database that ``make final`` wrote at commit 7eb2dcf with 12 threads (Third
+closure pass, in ``runs/``), and from ``make clock-tree`` on the same
+database.
 
 ================================  ==========================================
 Figure                            Value
 ================================  ==========================================
-Setup, func, slow / typ / fast    -0.593 / +2.217 / +2.866 ns
-Setup, shift, slow / typ / fast   +5.365 / +6.551 / +7.162 ns
-Hold, both modes, slow/typ/fast   +0.113 / +0.070 / +0.033 ns
-Clock insertion delay (clk)       2.493 ns max, 2.093 ns mean at slow
-Clock skew (clk)                  0.556 ns (make clock-tree), 0.530 ns (sign-off)
-Static IR drop                    0.19% (2.25 mV), 89.9 mW
+Setup, func, slow / typ / fast    -0.505 / +2.332 / +2.906 ns
+Setup, shift, slow / typ / fast   +4.578 / +5.998 / +6.808 ns
+Hold, func, slow / typ / fast     +0.127 / +0.067 / +0.029 ns
+Hold, shift, slow / typ / fast    +0.127 / +0.066 / +0.029 ns
+Clock insertion delay (clk)       2.757 ns max, 2.181 ns mean at slow
+Clock skew (clk)                  0.747 ns (make clock-tree), 0.711 ns (sign-off)
+Static IR drop                    0.22% (2.67 mV), 90.3 mW
 DRC, LVS, router                  0 markers, clean, 0 violations
-Slew, capacitance, fanout         within every limit
-Antenna                           2 nets over the ratio
-Cells                             88,231 synthesized, 92,365 placed, 1.617 mm²
+Slew, capacitance, fanout, ports  within every limit, every port buffered
+Antenna                           6 nets over the ratio
+Cells                             87,927 synthesized, 91,932 placed, 1.614 mm²
 Die, core                         2401.44 x 1500.66 um, 2374.56 x 1485.54 um
 Bench, coverage, mutants          12 runs, 100%, 29 of 30
 ================================  ==========================================
@@ -62,19 +64,20 @@ Open items
 Each item stands in ``signoff/pending`` with its figure, cause and the
 attempts made on it.
 
-* Setup at slow, -0.593 ns on 34 endpoints (2.818 ns in all), all in the
-  label table: ``u_label_table.pass_pair[0]`` into the pair registers
-  through two stages of fan-out buffers, then the seeded flags behind
-  ``out_busy_label`` and ``u_labeler.dec_loser``.
-* 2 antenna nets, ratios 312.4 and 271.1 against 200.
-* 136 ports meet a register or gate with no buffer between. The placement
-  stage buffers them from commit 8b10e80 on, which was not yet taken
-  through routing.
-* 2,036 clock trunk segments off Metal4 and Metal5 beyond pin access.
+* Setup at slow, -0.505 ns on 44 endpoints (8.533 ns in all):
+  ``u_label_table.passing`` into ``translate_root`` through the map
+  lookup's select, the read capture flops of ``u_labeler.u_prev_line``
+  (the macro's clock 0.86 ns after theirs), ``u_moments.pick_previous`` and
+  ``u_labeler.prev_write_label`` into the label flags.
+* 6 antenna nets, worst ratio 347.4 against 200.
+* Clock insertion delay 2.757 ns against 2.7 ns (skew 0.747 ns).
+* 2,293 clock trunk segments off Metal4 and Metal5 beyond pin access.
 * Three mutants survive, one proved equivalent outside sign-off.
-* The views, ``make view-check`` (which failed on the first pass's views),
-  the scan, test-mode and capture checks and the risk analyses were not run
-  again on this final database.
-* Not run: the kit's extra DRC and density rules, and ``make signoff`` in
-  one piece from a clean checkout. The release run of sign-off
-  (``--release``) was not made.
+* ``make view-check`` (which failed on the first pass's views), the
+  test-mode, scan-chain and capture checks, ``make xcheck`` and the risk
+  analyses were not run on this final database; ``make views``,
+  ``make acceptance``, ``make clock-tree`` and ``make scan-flush`` were.
+* Not run: the kit's extra DRC and density rules. ``make signoff`` from a
+  clean checkout stopped in global routing (RSZ-0074, mended in commit
+  7eb2dcf) and went on in the same folder, so a run in one piece is not
+  recorded; the release run of sign-off (``--release``) was not made.

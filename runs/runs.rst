@@ -47,6 +47,13 @@ signoff-4  route     -0.846      -80.06      +0.024     0          0      1.614 
 eco-5      final     -0.593      -2.818      +0.029     0          0      1.617       sizing-only round, full reroute
 signoff-5  final     -0.593      -2.818      +0.033     0          0      1.617       full sign-off --record, final db
 signoff-5b final     -0.593      -2.818      +0.033     0          0      1.617       same, stale clocks row removed
+place-7    place     -0.342      -3.182      -0.666     0.099      n/a    1.492       pair lookup copies, port buffers
+cts-7      cts       -0.487      -6.374      +0.027     n/a        n/a    n/a         as cts-6, 12 threads
+groute-6   groute    n/a         n/a         n/a        0          n/a    n/a         stopped: RSZ-0074 after GRT-0304
+groute-6b  groute    -0.821      -20.195     -0.047     0          n/a    n/a         changed nets routed before retiming
+route-4    route     -0.582      -59.734     +0.020     0          0      n/a         27 iterations, flow extraction
+eco-6      final     -0.505      -8.533      +0.031     0          0      1.614       sizing-only round, full reroute
+signoff-6  final     -0.505      -8.533      +0.029     0          0      1.614       full sign-off --record, OPEN
 =========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -61,6 +68,13 @@ the clock stage and repair round of commits d891ce4 and 6ac62c6
 (``2026-12-24-closure-pass2.rst``); groute-5 read -1.118 ns before its
 repair, and route-3 is the repair round's extraction of the routed
 database (hold at fast; signoff-4 reads the same setup figure).
+place-7 onwards is the third closure pass (``2026-12-25-closure-pass3.rst``)
+on the RTL of commit e842cea (the gap pass's pair lookup from registered
+copies) with the port buffers of commit 8b10e80, at 12 threads. It began as
+``make signoff`` in a clean clone with an empty build folder; groute-6
+stopped there, and groute-6b onwards ran with the global routing stage of
+commit 7eb2dcf in the same folder. groute-6b read -0.979 ns before its
+repair.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
