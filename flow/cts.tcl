@@ -547,6 +547,143 @@ foreach clock {clk reg_clk} {
     }
 }
 
+# Macro clock advance
+# A macro's read data leave it a clock-to-output of up to 7 ns after its
+# clock pin, while its inputs have nanoseconds in hand, and hanging its clock
+# pins on the nearest leaf net can clock it later than the registers that
+# capture its outputs (0.68 ns later for the previous-line memory in the
+# third closure pass). Such a macro's clock pins move onto a buffer of their
+# own on a net higher in its branch, so that it is clocked earlier by up to
+# half the difference between its input and output slack. The buffer stands
+# beside the driver of that net, so the branch's wire does not grow.
+proc pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pin_slack {iterm} {
+    set slack [get_property [pin_of $iterm] slack_max]
+    if {$slack eq "INF" || $slack eq ""} { return 1e30 }
+    return $slack
+}
+
+proc macro_clock_iterms {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[string match *_CLK $name] && ![string match *BIST* $name] && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+proc earliest_register_arrival {clock} {
+    set block [ord::get_db_block]
+    set earliest 1e30
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [clock_loads $net] {
+            if {![is_clock_sink $iterm] || [[[$iterm getInst] getMaster] isBlock]} continue
+            if {[clock_of $iterm] ne $clock} continue
+            set arrival [get_property [pin_of $iterm] arrival_max_rise]
+            if {$arrival ne "" && $arrival < $earliest} { set earliest $arrival }
+        }
+    }
+    return $earliest
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+set advanced 0
+estimate_parasitics -placement
+foreach clock {clk reg_clk} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pins [macro_clock_iterms $inst]
+        if {[llength $pins] == 0 || [clock_of [lindex $pins 0]] ne $clock} continue
+        lappend macros $inst
+    }
+    if {[llength $macros] == 0} continue
+    set earliest [earliest_register_arrival $clock]
+    foreach inst $macros {
+        set pins [macro_clock_iterms $inst]
+        set input_slack 1e30
+        set output_slack 1e30
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isOutputSignal]} {
+                set output_slack [expr {min($output_slack, [pin_slack $iterm])}]
+            } elseif {[$iterm isInputSignal]} {
+                set input_slack [expr {min($input_slack, [pin_slack $iterm])}]
+            }
+        }
+        set arrival 0.0
+        foreach iterm $pins {
+            set arrival [expr {max($arrival, [get_property [pin_of $iterm] arrival_max_rise])}]
+        }
+        if {$output_slack >= $input_slack || $output_slack > 1e29} continue
+        set advance [expr {min($arrival - $earliest, ($input_slack - $output_slack) / 2.0)}]
+        if {$advance < $macro_advance_minimum} {
+            puts [format "macro %s: clock %.3f ns, earliest register %.3f ns, output slack %.3f, input slack %.3f: stays" \
+                [$inst getName] $arrival $earliest $output_slack $input_slack]
+            continue
+        }
+        set wanted [expr {$arrival - $advance}]
+        # Climb the branch: the buffer's input sees the arrival at the input of
+        # the driver of the net below, and the buffer adds about what that
+        # driver adds.
+        set net [[lindex $pins 0] getNet]
+        set chosen ""
+        while {1} {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+            set input [[$driver getInst] findITerm A]
+            set upper [$input getNet]
+            if {$upper eq "NULL" || [llength [$upper getBTerms]]} break
+            set input_arrival [get_property [pin_of $input] arrival_max_rise]
+            set stage [expr {[get_property [pin_of $driver] arrival_max_rise] - $input_arrival}]
+            if {[llength [clock_loads $upper]] < $fanout_limit && $input_arrival + $stage <= $wanted} {
+                set chosen $upper
+                break
+            }
+            set net $upper
+        }
+        if {$chosen eq ""} {
+            puts [format "macro %s: clock %.3f ns, wanted %.3f ns: no net in its branch" [$inst getName] $arrival $wanted]
+            continue
+        }
+        set upper_driver [driver_of $chosen]
+        set master [[ord::get_db] findMaster $macro_advance_buffer]
+        set name "clkbuf_macro_advance_[incr advanced]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $chosen
+        [$buffer findITerm X] connect $output
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation {*}[[$upper_driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        $buffer setSourceType TIMING
+        detailed_placement
+        estimate_parasitics -placement
+        set new_arrival 0.0
+        foreach iterm $pins {
+            set new_arrival [expr {max($new_arrival, [get_property [pin_of $iterm] arrival_max_rise])}]
+        }
+        puts [format "macro %s: clock %.3f ns to %.3f ns (wanted %.3f), earliest register %.3f ns, output slack %.3f, input slack %.3f, on %s" \
+            [$inst getName] $arrival $new_arrival $wanted $earliest $output_slack $input_slack [$chosen getName]]
+    }
+}
+puts "macros clocked earlier: $advanced"
+
 # Trunk rule
 # Every clock net above the leaf level, one that drives no register or macro
 # clock pin, gets double spacing and stays on Metal4 and Metal5.

@@ -27,6 +27,8 @@ set macro_load_target 0.040
 set macro_pin_buffer sg13g2_buf_4
 # Leaf size of the clock tree
 set trunk_leaf_buffer sg13g2_buf_8
+# Antenna passes on the round's own wires, at most
+set antenna_passes 3
 
 # Extraction of a written database, in a session of its own
 proc read_extraction {odb spef} {
@@ -272,10 +274,19 @@ for {set round 1} {!$resume && $round <= $eco_rounds} {incr round} {
     check_antennas -report_file $reports/eco_${round}_routed_antennas.txt
     set routed_antennas [ant::antenna_violation_count]
     puts "eco_$round routed: antenna nets $routed_antennas"
-    if {$routed_antennas > 0 && [catch {antenna_pass eco_$round} message]} {
-        puts "eco_$round antenna pass stopped: $message"
-        puts "rerun with ECO_RESUME=1 to finish from 9_eco_${round}_routed.odb"
-        exit 1
+    # One antenna pass left 6 of 49 nets in the third closure pass, as each
+    # pass's own jumpers and diodes move wires: passes repeat, a bounded
+    # number of times, while nets remain.
+    for {set pass 1} {$routed_antennas > 0 && $pass <= $antenna_passes} {incr pass} {
+        set pass_name [expr {$pass == 1 ? "eco_$round" : "eco_${round}_$pass"}]
+        if {[catch {antenna_pass $pass_name} message]} {
+            puts "$pass_name antenna pass stopped: $message"
+            puts "rerun with ECO_RESUME=1 to finish from 9_eco_${round}_routed.odb"
+            exit 1
+        }
+        check_antennas -report_file $reports/${pass_name}_antenna_check.txt
+        set routed_antennas [ant::antenna_violation_count]
+        puts "$pass_name antenna pass $pass: antenna nets $routed_antennas"
     }
     incr rounds_run
 }

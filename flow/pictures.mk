@@ -28,7 +28,7 @@ PATHS_TITLE = kdet $(PICTURES_NAME): worst setup endpoints at slow ($(PICTURES_O
 # Fails on a missing or empty input, before a tool is started
 picture_inputs = @for file in $(1); do test -s "$$file" || { echo "picture input missing: $$file"; exit 1; }; done
 
-# Runs a tool with its output in our own log, and shows the end of the log on failure
+# Runs a tool with its output in a log of its own, and shows the end of the log on failure
 picture_run = $(1) > $(PICTURE_LOGS)/$(2).log 2>&1 || { tail -15 $(PICTURE_LOGS)/$(2).log; exit 1; }
 
 .PHONY: pictures pictures-place picture-units picture-congestion picture-paths pictures-runs pictures-selftest

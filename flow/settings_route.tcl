@@ -50,3 +50,10 @@ set delay_buffer sg13g2_buf_2
 set delay_step 0.20
 set balance_passes 5
 
+# Macro clock advance: a macro whose read paths have less setup slack than
+# its inputs is clocked earlier by up to half the difference, but no earlier
+# than the earliest register of its clock, and only for a gain of at least
+# macro_advance_minimum ns
+set macro_advance_buffer sg13g2_buf_8
+set macro_advance_minimum 0.1
+

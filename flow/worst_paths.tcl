@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics
 # read_stage_spef writes its scaled copies beside the file that it reads, so
-# it reads a link in our own folder rather than the stage's SPEF.
+# it reads a link in the output folder rather than the stage's SPEF.
 if {$spef ne ""} {
     set link [file join [file dirname $points_file] [file rootname [file tail $points_file]].spef]
     file delete $link

@@ -1,8 +1,8 @@
 // Label equivalence table, flat root map and label flags.
 // u_equiv holds each label's root as of the start of the line and the root map (in flops) holds each such root's
-// current root, so a previous-line label translates with one table read and one map lookup. In the gap we write
-// the final roots of merge losers and the closing line of closing roots into u_equiv, two labels per cycle, then
-// close, retire and free labels on the flag vectors. Closed seeded labels are handed to the moments unit one at a time.
+// current root, so a previous-line label translates with one table read and one map lookup. In the gap the final
+// roots of merge losers and the closing line of closing roots are written into u_equiv, two labels per cycle, and
+// labels are then closed, retired and freed on the flag vectors. Closed seeded labels are handed to the moments unit one at a time.
 module kdet_label_table (
     input  wire        clk,
     input  wire        rst_n,
@@ -120,9 +120,12 @@ module kdet_label_table (
 
     assign gap_busy = (gap_state != GAP_IDLE) | line_done | next_line_waiting;
 
-    // Pair lookup shared by translation and the gap pass
-    wire [6:0]   pair_select;
-    wire [15:0]  pair_roots = map_flat[16*pair_select +: 16];
+    // Pair lookups
+    // Translation and the gap pass look their pairs up in lookups of their own, so the pass state selects
+    // no lookup and the translation path starts at the equivalence table's read data alone.
+    wire [6:0]   line_pair;
+    wire [15:0]  line_pair_roots = map_flat[16*line_pair +: 16];
+    wire [15:0]  pass_pair_roots = map_flat[16*pass_pair +: 16];
 
     // Equivalence table
     reg          equiv_b_enable;
@@ -174,7 +177,7 @@ module kdet_label_table (
     end
 
     wire [7:0]   line_root = equiv_a_read_data[7:0];
-    wire [7:0]   mapped_root = line_root[0] ? pair_roots[15:8] : pair_roots[7:0];
+    wire [7:0]   mapped_root = line_root[0] ? line_pair_roots[15:8] : line_pair_roots[7:0];
     wire         root_live = translate_captured & ~raw_retired_captured & ~retired[line_root] & (line_root != 8'd0);
     reg  [7:0]   fixed_root;
 
@@ -195,7 +198,7 @@ module kdet_label_table (
             translate_root <= root_live ? fixed_root : 8'd0;
     end
 
-    assign pair_select = passing ? pass_pair : line_root[7:1];
+    assign line_pair = line_root[7:1];
 
     // Lowest free labels
     // The tree reads only the registered in_use and keeps the two lowest free labels. When this cycle
@@ -417,7 +420,7 @@ module kdet_label_table (
             equiv_a_enable <= (pair_loser[0] | pair_closing[0]) & (pass_pair != 7'd0);
             equiv_a_write <= 1'b1;
             equiv_a_address <= {pass_pair, 1'b0};
-            equiv_a_write_data <= pair_loser[0] ? {8'd0, pair_roots[7:0]} : gap_line;
+            equiv_a_write_data <= pair_loser[0] ? {8'd0, pass_pair_roots[7:0]} : gap_line;
         end else begin
             equiv_a_enable <= translate_enable;
             equiv_a_write <= 1'b0;
@@ -517,7 +520,7 @@ module kdet_label_table (
             equiv_b_enable <= 1'b1;
             equiv_b_write <= 1'b1;
             equiv_b_address <= {pass_pair, 1'b1};
-            equiv_b_write_data <= pair_loser[1] ? {8'd0, pair_roots[15:8]} : gap_line;
+            equiv_b_write_data <= pair_loser[1] ? {8'd0, pass_pair_roots[15:8]} : gap_line;
         end else if (allocating) begin
             equiv_b_enable <= 1'b1;
             equiv_b_write <= 1'b1;

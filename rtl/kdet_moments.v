@@ -366,18 +366,22 @@ module kdet_moments (
 
     // Accumulate operand picks
     // The source of the accumulate stage's input is decoded a stage ahead into
-    // one-hot flops, so the wide selection is a single AND-OR level.
-    reg          pick_sum;
-    reg          pick_previous;
-    reg          pick_earlier;
-    reg          pick_rebased;
+    // one-hot flops, so the wide selection is a single AND-OR level. Each pick
+    // is held in one copy for each 48-bit quarter of the record, so that no
+    // pick flop drives the whole 192-bit selection.
+    localparam integer PICK_COPIES = 4;
+    localparam integer PICK_WIDTH = 192 / PICK_COPIES;
+    (* keep *) reg [PICK_COPIES-1:0] pick_sum;
+    (* keep *) reg [PICK_COPIES-1:0] pick_previous;
+    (* keep *) reg [PICK_COPIES-1:0] pick_earlier;
+    (* keep *) reg [PICK_COPIES-1:0] pick_rebased;
     reg          in_valid;
 
     always @(posedge clk) begin
-        pick_sum <= token_forward[4] & (token_depth[4] == 2'd0);
-        pick_previous <= token_forward[4] & (token_depth[4] == 2'd1);
-        pick_earlier <= token_forward[4] & token_depth[4][1];
-        pick_rebased <= ~token_forward[4] & in_present;
+        pick_sum <= {PICK_COPIES{token_forward[4] & (token_depth[4] == 2'd0)}};
+        pick_previous <= {PICK_COPIES{token_forward[4] & (token_depth[4] == 2'd1)}};
+        pick_earlier <= {PICK_COPIES{token_forward[4] & token_depth[4][1]}};
+        pick_rebased <= {PICK_COPIES{~token_forward[4] & in_present}};
         in_valid <= token_forward[4] | in_present;
     end
 
@@ -402,10 +406,20 @@ module kdet_moments (
     reg          previous_sv_top;
     reg  [191:0] earlier_record;
     reg          earlier_sv_top;
-    wire [191:0] in_term = ({192{pick_sum}} & sum_record) | ({192{pick_previous}} & previous_record) |
-                           ({192{pick_earlier}} & earlier_record) | ({192{pick_rebased}} & rebased);
-    wire         in_sv_top = (pick_sum & sum_sv_top) | (pick_previous & previous_sv_top) |
-                             (pick_earlier & earlier_sv_top) | (pick_rebased & rebased_sv_top);
+    wire [191:0] in_term;
+    genvar       quarter;
+    generate
+        for (quarter = 0; quarter < PICK_COPIES; quarter = quarter + 1) begin : g_pick
+            assign in_term[PICK_WIDTH*quarter +: PICK_WIDTH] =
+                ({PICK_WIDTH{pick_sum[quarter]}} & sum_record[PICK_WIDTH*quarter +: PICK_WIDTH]) |
+                ({PICK_WIDTH{pick_previous[quarter]}} & previous_record[PICK_WIDTH*quarter +: PICK_WIDTH]) |
+                ({PICK_WIDTH{pick_earlier[quarter]}} & earlier_record[PICK_WIDTH*quarter +: PICK_WIDTH]) |
+                ({PICK_WIDTH{pick_rebased[quarter]}} & rebased[PICK_WIDTH*quarter +: PICK_WIDTH]);
+        end
+    endgenerate
+    // The top bit of the sv sum sits beside bit 80 of the record, in the second quarter.
+    wire         in_sv_top = (pick_sum[1] & sum_sv_top) | (pick_previous[1] & previous_sv_top) |
+                             (pick_earlier[1] & earlier_sv_top) | (pick_rebased[1] & rebased_sv_top);
     wire [191:0] acc_term = acc_valid ? acc_record : 192'd0;
     wire [7:0]   line_low = line_y[7:0];
 

@@ -10,7 +10,7 @@ set layer [[[ord::get_db] getTech] findLayer $reserved_layer]
 set die [$block getDieArea]
 
 # Reserved track blockages
-# They keep our own router off the tracks and are no metal, so they are
+# They keep the block's own router off the tracks and are no metal, so they are
 # taken out before the abstract is written. The Metal5 obstruction is then
 # drawn around the tracks instead.
 set removed 0
