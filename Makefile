@@ -43,15 +43,36 @@ clock-tree-selftest: $(BUILD_DIR)/6_cts.odb
 	CLOCK_DB=$(BUILD_DIR)/6_cts.odb CLOCK_SELFTEST=1 $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl
 
 # Everything from the sources to GDS and the views, the sign-off command and
-# the project's own checks. A failing step does not stop the later ones, and
-# the target fails if any of them failed.
-signoff: final
+# the project's own checks. The own checks run in six groups side by side,
+# each group in order (the view checks read the views that its first step
+# writes). A failing step does not stop the later ones, and the target fails
+# if any of them failed.
+OWN_CHECK_GROUPS := views acceptance scan-flush xcheck test-handoff analysis
+OWN_CHECKS_views := views view-check view-check-selftest
+OWN_CHECKS_acceptance := acceptance acceptance-selftest clock-tree clock-tree-selftest
+OWN_CHECKS_scan-flush := scan-flush scan-flush-selftest
+OWN_CHECKS_xcheck := xcheck xcheck-selftest
+OWN_CHECKS_test-handoff := scan-chains scan-chains-selftest test-mode-check test-mode-check-selftest \
+	capture-test capture-test-selftest
+OWN_CHECKS_analysis := metal5-usage metal5-usage-selftest padding-density padding-density-selftest \
+	proof-mutant108 proof-mutant108-selftest
+
+.PHONY: own-checks $(addprefix own-checks-,$(OWN_CHECK_GROUPS))
+own-checks:
+	$(MAKE) -k -j $(words $(OWN_CHECK_GROUPS)) --output-sync=target $(addprefix own-checks-,$(OWN_CHECK_GROUPS))
+
+$(addprefix own-checks-,$(OWN_CHECK_GROUPS)): own-checks-%:
 	@status=0; \
-	$(SIGNOFF) run signoff/kdet.toml $(SIGNOFF_FLAGS) --out build/signoff/kdet -j $(SIGNOFF_JOBS) || status=1; \
-	for check in views acceptance acceptance-selftest clock-tree clock-tree-selftest scan-flush scan-flush-selftest xcheck xcheck-selftest \
-		view-check view-check-selftest scan-chains scan-chains-selftest test-mode-check test-mode-check-selftest \
-		capture-test capture-test-selftest metal5-usage metal5-usage-selftest padding-density padding-density-selftest \
-		proof-mutant108 proof-mutant108-selftest; do \
-		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	for check in $(OWN_CHECKS_$*); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+		echo "own check $$check: $$(( $$(date +%s) - start )) s"; \
 	done; \
+	exit $$status
+
+signoff: final
+	@status=0; start=$$(date +%s); \
+	$(SIGNOFF) run signoff/kdet.toml $(SIGNOFF_FLAGS) --out build/signoff/kdet -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff run: $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
