@@ -20,7 +20,7 @@ WRITE_SPACING = 100
 FIRST_WRITE = 16
 
 # Paint codes
-BG, GROW, BLACK, FIBER, DARK, GROW_FIBER = range(6)
+BG, GROW, BLACK, FIBER, DARK, GROW_FIBER, BARELY_BLACK = range(7)
 
 # Channel ranges per code: grey level of R, G and B, and tracheid elongation and angle
 STYLES = {
@@ -30,6 +30,7 @@ STYLES = {
     FIBER: ((92, 108), (60, 90)),
     DARK: ((92, 108), (0, 20)),
     GROW_FIBER: ((150, 170), (60, 90)),
+    BARELY_BLACK: ((40, 55), (0, 20)),
 }
 
 # Settings under which a painted code gives its intended flags: score = D, grow at 64, seed at 128
@@ -435,6 +436,22 @@ def case_merges(lanes):
         for x in range(361, 508, 2):
             canvas.put(y + 1, x, GROW)
 
+    # Arches with a bar between their legs and another to their right. In each line of the legs
+    # the arch root is written back twice with the inner bar's write-back between, so the second
+    # write-back takes the first one's sum from the forwarding path. The top reaches over the
+    # outer bar, so that sum also holds the arch's xmax. The arches are about as wide as they are
+    # high and not elongated, and their Sd sits exactly at the black threshold, so a small loss
+    # in Suu or any loss in Sd changes the class.
+    arch_top = comb_line + 1
+    arch_bottom = arch_top + 12
+    arch_columns = (372, 401, 430)
+    for left in arch_columns:
+        canvas.rect(arch_top, arch_top + 3, left, left + 16, BARELY_BLACK)
+        canvas.rect(arch_top + 4, arch_bottom, left, left + 8, BARELY_BLACK)
+        canvas.vrun(left + 12, arch_top + 4, arch_bottom, BARELY_BLACK)
+        canvas.vrun(left + 10, arch_top + 5, arch_bottom, DARK)
+        canvas.vrun(left + 14, arch_top + 5, arch_bottom, FIBER)
+
     stim = Stimulus()
     sol = begin(stim, PAINT_SETTINGS)
     streams = PaintedStreams(canvas, rng)
@@ -451,6 +468,11 @@ def case_merges(lanes):
     check(labels_at(model, 13)[400] == 11 and labels_at(model, 20)[470] == 12, 'older winner labels')
     labels = labels_at(model, comb_line - 1)
     check([labels[2 * tooth] for tooth in range(teeth)] == list(range(teeth, 0, -1)), 'comb roots not descending')
+    labels = labels_at(model, arch_bottom)
+    for left in arch_columns:
+        arch, inner, outer = labels[left + 12], labels[left + 10], labels[left + 14]
+        check(labels[left] == arch and len({arch, inner, outer}) == 3 and 0 not in (arch, inner, outer),
+              'arch at column %d does not hold three roots' % left)
     return stim, model, {'lines': lines, 'canvas': canvas, 'streams': streams}
 
 
@@ -993,7 +1015,12 @@ def describe(name, notes):
         'merges': 'Labels 20 and 30 in flight above one run (R2). The V-shaped knot whose right arm reuses label 6 '
                   'and wins over label 9 from four lines earlier (R4), an older arm folded into a younger winner '
                   'three groups of lines later, and the reverse (R16). A descending comb of 40 teeth, three nested '
-                  'U shapes joined through stems, a rectangular spiral and alternating-column lines (R1, R3).',
+                  'U shapes joined through stems, a rectangular spiral and alternating-column lines (R1, R3). '
+                  'Last, three arches each hold a bar between their legs and have another bar to their right. In '
+                  'every line of the legs the arch root is written back twice with the inner bar\'s write-back '
+                  'between, so the second write-back takes the first one\'s sum instead of reading the record. The '
+                  'arches are encased, but Suu lower by 256 would make them elongated and any loss in Sd would '
+                  'clear their black flag.',
         'shift': 'Random channel data with score = D + 4T + P, so a pixel taken from a wrong column or a wrong '
                  'line shows in the map. The shifts (RGB, tracheid) run through (-8, +8), (+8, -8), (-8, -8), '
                  '(+8, +8), (-2, +5), (0, 0) and fields of +12 and -12, which are taken as +8 and -8, six lines '
@@ -1102,8 +1129,10 @@ with at least 400 idle cycles.
 
 Painted cases use wd = 16, wt = wp = 0, a grow threshold of 64 and a seed
 threshold of 128, so the score is the darkness D and a shape can be drawn as
-grey levels: 232 to 255 is background, 150 to 170 grows, 92 to 108 and 0 to 24
-are seeds. The tracheid values set the fiber flag.
+grey levels: 232 to 255 is background, 150 to 170 grows, and 92 to 108, 40 to
+55 and 0 to 24 are seeds. From 40 to 55 every pixel has D >> 5 = 6, so a region
+of them is black with no margin at the default black threshold. The tracheid
+values set the fiber flag.
 
 Expected outputs
 ----------------

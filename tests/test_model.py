@@ -11,6 +11,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases  # noqa: E402
 import kdet_model  # noqa: E402
 
+SEED_CODES = (gen_cases.BLACK, gen_cases.DARK, gen_cases.FIBER, gen_cases.BARELY_BLACK)
+
+
 def painted_scene(rng, lines, density=0.05):
     canvas = gen_cases.Canvas(lines)
     codes = (gen_cases.BLACK, gen_cases.DARK, gen_cases.FIBER, gen_cases.GROW, gen_cases.GROW_FIBER)
@@ -85,7 +88,7 @@ def flood_regions(canvas, streams, labeled):
         last = max(y for y, _ in pixels)
         if last + 1 >= lines:
             continue
-        if not any(canvas.rows[y][x] in (gen_cases.BLACK, gen_cases.DARK, gen_cases.FIBER) for y, x in pixels):
+        if not any(canvas.rows[y][x] in SEED_CODES for y, x in pixels):
             continue
         area = su = suu = sv = svv = suv = sd = st = 0
         fingerprint = 0
@@ -161,7 +164,7 @@ class RegionTest(unittest.TestCase):
                 code = canvas.rows[y][x]
                 data = words[y * 512 + x]
                 self.assertEqual((data >> 14) & 1, int(code != gen_cases.BG), (y, x))
-                self.assertEqual(data >> 15, int(code in (gen_cases.BLACK, gen_cases.DARK, gen_cases.FIBER)), (y, x))
+                self.assertEqual(data >> 15, int(code in SEED_CODES), (y, x))
 
         # Records and reports against the flood fill
         expected = flood_regions(canvas, streams, labeled)
