@@ -34,29 +34,28 @@ insertion delay, supply and feed points, keep-outs and test access.
 Figures
 -------
 
-The figures come from signoff-6, ``signoff run --record`` on the final
-database that ``make final`` wrote at commit 7eb2dcf with 12 threads (Third
-closure pass, in ``runs/``), and from ``make clock-tree`` on the same
-database.
+The figures come from signoff-7, the ``signoff run --record`` of ``make
+signoff`` in one piece in a clean clone at commit ad8b9b6 with 12 threads
+(fourth closure pass, in ``runs/``), and from the project's checks in the
+same run. The release run of sign-off on that database is signoff-8.
 
 ================================  ==========================================
 Figure                            Value
 ================================  ==========================================
-Setup, func, slow / typ / fast    -0.505 / +2.332 / +2.906 ns
-Setup, shift, slow / typ / fast   +4.578 / +5.998 / +6.808 ns
-Hold, func, slow / typ / fast     +0.127 / +0.067 / +0.029 ns
-Hold, shift, slow / typ / fast    +0.127 / +0.066 / +0.029 ns
-Clock insertion delay (clk)       2.757 ns max, 2.181 ns mean at slow
-Clock skew (clk)                  0.747 ns (make clock-tree), 0.711 ns (sign-off)
-Static IR drop                    0.22% (2.67 mV), 90.3 mW
+Setup, func, slow / typ / fast    -0.261 / +2.202 / +2.828 ns
+Setup, shift, slow / typ / fast   +5.056 / +6.395 / +7.130 ns
+Hold, func, slow / typ / fast     +0.120 / +0.051 / +0.024 ns
+Hold, shift, slow / typ / fast    +0.121 / +0.051 / +0.024 ns
+Clock insertion delay (clk)       2.760 ns max, 2.170 ns mean at slow
+Clock skew (clk)                  0.949 ns (make clock-tree), 0.722 ns (sign-off)
+Static IR drop                    0.19% (2.23 mV), 90.5 mW
 DRC, LVS, router                  0 markers, clean, 0 violations
 Slew, capacitance, fanout, ports  within every limit, every port buffered
-Antenna                           6 nets over the ratio
-Cells                             87,927 synthesized, 91,932 placed, 1.614 mm²
+Antenna                           no net over the ratio
+Cells                             91,936 synthesized, 96,460 placed, 1.648 mm²
 Die, core                         2401.44 x 1500.66 um, 2374.56 x 1485.54 um
-Bench, coverage, mutants          12 runs, 100%, 29 of 30
+Bench, coverage, mutants          12 runs, 100%, 28 of 30 (29 with commit fc9a0d4)
 ================================  ==========================================
-
 
 Open items
 ----------
@@ -64,20 +63,15 @@ Open items
 Each item stands in ``signoff/pending`` with its figure, cause and the
 attempts made on it.
 
-* Setup at slow, -0.505 ns on 44 endpoints (8.533 ns in all):
-  ``u_label_table.passing`` into ``translate_root`` through the map
-  lookup's select, the read capture flops of ``u_labeler.u_prev_line``
-  (the macro's clock 0.86 ns after theirs), ``u_moments.pick_previous`` and
-  ``u_labeler.prev_write_label`` into the label flags.
-* 6 antenna nets, worst ratio 347.4 against 200.
-* Clock insertion delay 2.757 ns against 2.7 ns (skew 0.747 ns).
-* 2,293 clock trunk segments off Metal4 and Metal5 beyond pin access.
+* Setup at slow, -0.261 ns on 30 endpoints (2.125 ns in all), all inside
+  the label table: ``ahead_low`` into ``pair_retiring``, the retired
+  lookup into ``raw_retired``, the pass lookup into the equivalence write
+  data, ``in_use`` into ``free_label`` and the translation into
+  ``translate_root``.
+* Clock insertion delay 2.760 ns against 2.7 ns (skew 0.949 ns).
+* 2,258 clock trunk segments off Metal4 and Metal5 beyond pin access, and
+  three leaf buffers without loads whose nets carry no wire.
+* The view check: the hold slack of 46 port checks at slow and 150 at
+  fast lies below the models' clock tree spread (0.904 and 0.472 ns).
 * Three mutants survive, one proved equivalent outside sign-off.
-* ``make view-check`` (which failed on the first pass's views), the
-  test-mode, scan-chain and capture checks, ``make xcheck`` and the risk
-  analyses were not run on this final database; ``make views``,
-  ``make acceptance``, ``make clock-tree`` and ``make scan-flush`` were.
-* Not run: the kit's extra DRC and density rules. ``make signoff`` from a
-  clean checkout stopped in global routing (RSZ-0074, mended in commit
-  7eb2dcf) and went on in the same folder, so a run in one piece is not
-  recorded; the release run of sign-off (``--release``) was not made.
+* Not run: the kit's extra DRC and density rules.

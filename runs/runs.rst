@@ -54,6 +54,12 @@ groute-6b  groute    -0.821      -20.195     -0.047     0          n/a    n/a   
 route-4    route     -0.582      -59.734     +0.020     0          0      n/a         27 iterations, flow extraction
 eco-6      final     -0.505      -8.533      +0.031     0          0      1.614       sizing-only round, full reroute
 signoff-6  final     -0.505      -8.533      +0.029     0          0      1.614       full sign-off --record, OPEN
+place-8    place     +0.211      0.000       -0.659     0.099      n/a    1.525       own pass lookup, pick copies
+cts-8      cts       +0.107      0.000       +0.026     n/a        n/a    n/a         macros clocked earlier
+groute-7   groute    -0.832      -11.746     -0.019     0          n/a    n/a         repaired with margin 0.1
+route-5    route     -0.714      -77.144     +0.012     0          0      n/a         22 iterations, flow extraction
+eco-7      final     -0.261      -2.127      +0.024     0          0      1.648       two antenna passes, full reroute
+signoff-7  final     -0.261      -2.125      +0.024     0          0      1.648       make signoff --record, FAIL
 =========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -75,6 +81,14 @@ copies) with the port buffers of commit 8b10e80, at 12 threads. It began as
 stopped there, and groute-6b onwards ran with the global routing stage of
 commit 7eb2dcf in the same folder. groute-6b read -0.979 ns before its
 repair.
+place-8 onwards is the fourth closure pass (``2026-12-25-closure-pass4.rst``),
+``make signoff`` in one piece in a clean clone at commit ad8b9b6 with an
+empty build folder and 12 threads: 4 h 44 min to the final database, 31
+minutes of sign-off and 20 minutes of project checks, 5 h 36 min (20,169 s)
+in all. It exits with status 2, since sign-off fails and four project
+checks fail (acceptance, clock-tree, view-check and its self test). groute-7 read
+-1.650 ns before its repair. signoff-7 fails only on the stale pending row
+``kdet:antenna``, which was then removed.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
