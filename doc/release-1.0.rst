@@ -37,7 +37,9 @@ Figures
 The figures come from signoff-7, the ``signoff run --record`` of ``make
 signoff`` in one piece in a clean clone at commit ad8b9b6 with 12 threads
 (fourth closure pass, in ``runs/``), and from the project's checks in the
-same run. The release run of sign-off on that database is signoff-8.
+same run. The release run of sign-off on that database, signoff-8 at
+commit 60c7c4e, ends SIGNOFF FAIL on the open setup miss alone (29 checks
+pass).
 
 ================================  ==========================================
 Figure                            Value
@@ -54,7 +56,7 @@ Slew, capacitance, fanout, ports  within every limit, every port buffered
 Antenna                           no net over the ratio
 Cells                             91,936 synthesized, 96,460 placed, 1.648 mm²
 Die, core                         2401.44 x 1500.66 um, 2374.56 x 1485.54 um
-Bench, coverage, mutants          12 runs, 100%, 28 of 30 (29 with commit fc9a0d4)
+Bench, coverage, mutants          12 runs, 100%, 29 of 30 (signoff-8)
 ================================  ==========================================
 
 Open items

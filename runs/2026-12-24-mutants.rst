@@ -186,3 +186,21 @@ run3) and coverage stays at 1403 of 1403 lines and 653 of 653 branches
 of mutant 108 into ``build/proofs/mutant108``, and the targets
 ``proof-mutant108`` and ``proof-mutant108-selftest`` of ``flow/proofs.mk``
 run it.
+
+The draw on the RTL of commit 637230b
+-------------------------------------
+
+The RTL changes of commit 637230b moved the draw. ``signoff run --only
+lock,design,bench,coverage,mutants`` on it left survivors 21, 31, 108 and
+110, where 31 is the former 30 (``taken_hit[159]``) and 108 and 110 keep
+their numbers. Survivor 21 holds one bit of the accumulate stage's pick of
+the previous record at 0 (record bit 139, in Sd), and no case made that
+pick with a record that reached a report. The ``merges`` case now draws
+three arches whose legs hold a bar between them and another to their right,
+so each leg line writes the arch root back twice with the inner bar's
+write-back between (24 picks of the previous record). Their Sd sits exactly
+at the black threshold and a small loss in Suu would make them elongated.
+The expected files come from the model (22 reports). With that case the
+same run left 31, 108 and 110, and the release run signoff-8 reads 29 of 30
+and 18 of 20 with the same three survivors. In a scratch copy of the RTL,
+each quarter's pick copy held at 0 failed ``merges``.

@@ -128,6 +128,26 @@ so the antenna rule is met and the row was removed (commit 60c7c4e). The
 slack check is open on 30 endpoints, 2.125 ns in all. Its mutant survivors
 are 21, 31, 108 and 110, since this run used the tests of commit ad8b9b6.
 
+Release run (signoff-8)
+-----------------------
+
+signoff-8 is ``signoff run signoff/kdet.toml --release --out
+build/signoff/kdet-release -j 12`` on the same database, in the same
+clone pulled to commit 60c7c4e (pending row ``kdet:antenna`` removed, the
+record of signoff-7 and the tests of commit fc9a0d4), 1,951 s::
+
+    FAIL  slack        38 of 39 items passed, 288 s
+    PASS  mutants      2 of 2 items passed, 1101 s
+            note: survivor 31 (all): ... u_label_table.taken_hit[159] stuck at 0 ...
+            note: survivor 108 (control): ... u_registration.rgb1_read_enable
+            note: survivor 110 (control): ... u_label_table.close_valid
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL kdet (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+
+A release run admits nothing open, so the pending setup miss fails it.
+Every other check passes, antenna included, and the figures agree with the
+record of signoff-7.
+
 Project checks in make signoff
 ------------------------------
 

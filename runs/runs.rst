@@ -60,6 +60,7 @@ groute-7   groute    -0.832      -11.746     -0.019     0          n/a    n/a   
 route-5    route     -0.714      -77.144     +0.012     0          0      n/a         22 iterations, flow extraction
 eco-7      final     -0.261      -2.127      +0.024     0          0      1.648       two antenna passes, full reroute
 signoff-7  final     -0.261      -2.125      +0.024     0          0      1.648       make signoff --record, FAIL
+signoff-8  final     -0.261      -2.125      +0.024     0          0      1.648       release run, FAIL on slack
 =========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -88,7 +89,8 @@ minutes of sign-off and 20 minutes of project checks, 5 h 36 min (20,169 s)
 in all. It exits with status 2, since sign-off fails and four project
 checks fail (acceptance, clock-tree, view-check and its self test). groute-7 read
 -1.650 ns before its repair. signoff-7 fails only on the stale pending row
-``kdet:antenna``, which was then removed.
+``kdet:antenna``, which was then removed. signoff-8 is ``signoff run
+--release`` on the same database at commit 60c7c4e (1,951 s).
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
