@@ -36,8 +36,8 @@ early: $(BUILD_DIR)/5_place.odb
 ci: model-check function ci-flow early
 
 # Insertion delay and skew of the routed tree, with the ECO's extraction
-clock-tree: $(BUILD_DIR)/9_final.odb
-	CLOCK_DB=$(BUILD_DIR)/9_final.odb CLOCK_SPEF=$(wildcard $(BUILD_DIR)/9_final.spef) $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl
+clock-tree: $(FINAL).odb
+	CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(wildcard $(FINAL).spef) $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl
 
 clock-tree-selftest: $(BUILD_DIR)/6_cts.odb
 	CLOCK_DB=$(BUILD_DIR)/6_cts.odb CLOCK_SELFTEST=1 $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl

@@ -1,7 +1,7 @@
 # Metal5 use across the macro field and padding density in the moments unit
 
 ANALYSIS_DIR ?= build/analysis
-ANALYSIS_ODB ?= $(BUILD_DIR)/9_final.odb
+ANALYSIS_ODB ?= $(FINAL).odb
 ANALYSIS_GROUTE_ODB ?= $(BUILD_DIR)/7_groute.odb
 ANALYSIS_SPEF ?= $(ANALYSIS_ODB:.odb=.spef)
 ANALYSIS_THREADS ?= 4

@@ -2,7 +2,7 @@
 
 BUILD_DIR ?= build/kdet
 PYTHON ?= python3
-NETLIST ?= build/kdet/9_final.v
+NETLIST ?= $(FINAL).v
 SCAN_REPORT ?= $(BUILD_DIR)/reports/scan_chains.txt
 SCAN_SIMULATORS ?= verilator,icarus
 SIM_DIR ?= $(BUILD_DIR)/sim

@@ -25,6 +25,9 @@ export FLOW_DIR FLOW_SDC BUILD_DIR DESIGN_TOP MUL_LANES THREADS PLATFORM_DIR ORF
 export TMPDIR := /tmp
 
 KEYS := $(BUILD_DIR)/keys
+# The final database, netlist, DEF, SPEF and GDS
+FINAL_STAGE := 10_final
+FINAL := $(BUILD_DIR)/$(FINAL_STAGE)
 LOGS := $(BUILD_DIR)/logs
 
 content = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-32)
@@ -42,14 +45,16 @@ KEY_place := $(call content,$(COMMON_TCL) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan
 KEY_cts := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/rebuffer.tcl)-$(KEY_place)
 KEY_groute := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/global_route.tcl)-$(KEY_cts)
 KEY_route := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/detail_route.tcl)-$(KEY_groute)
-KEY_final := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/gds.py)-$(KEY_route)
+KEY_final := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_route)
+KEY_prepare := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure_prepare.tcl $(FLOW_DIR)/eco_procs.tcl)-$(KEY_final)
+KEY_closure := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_prepare)
 KEY_picture := $(call content,$(FLOW_DIR)/picture.py)-$(KEY_place)
 
 $(KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
 	@if [ "$$(cat $@ 2>/dev/null)" != "$(KEY_$*)" ]; then echo "$(KEY_$*)" > $@; fi
 
-.PHONY: FORCE synth floorplan scan pdn place cts groute route final picture ci-flow check-floorplan check-floorplan-selftest clean
+.PHONY: FORCE synth floorplan scan pdn place cts groute route eco closure final picture ci-flow check-floorplan check-floorplan-selftest clean
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -60,7 +65,9 @@ place: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/reports/place.png $(BUILD_DIR)/pict
 cts: $(BUILD_DIR)/6_cts.odb
 groute: $(BUILD_DIR)/7_groute.odb
 route: $(BUILD_DIR)/8_route.odb
-final: $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/reports/final.png $(BUILD_DIR)/pictures/final.done
+eco: $(BUILD_DIR)/9_final.odb
+closure: $(FINAL).odb
+final: $(FINAL).gds $(BUILD_DIR)/reports/final.png $(BUILD_DIR)/pictures/final.done
 
 $(BUILD_DIR)/1_synth.v: $(KEYS)/synth.key
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
@@ -83,8 +90,8 @@ $(BUILD_DIR)/reports/place.png: $(KEYS)/picture.key | $(BUILD_DIR)/5_place.odb
 	$(call run,PICTURE_DEF=$(BUILD_DIR)/5_place.def PICTURE=$@ $(KLAYOUT) -zz -r $(FLOW_DIR)/picture.py,5_picture)
 
 # Routed picture: trunks and straps on Metal4 to TopMetal1 over the macros
-$(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/9_final.odb $(FLOW_DIR)/picture.py
-	$(call run,PICTURE_DEF=$(BUILD_DIR)/9_final.def PICTURE=$@ PICTURE_LAYERS="OUTLINE PLACEMENT_BLK Metal4 Metal5 TopMetal1" $(KLAYOUT) -zz -r $(FLOW_DIR)/picture.py,9_picture)
+$(BUILD_DIR)/reports/final.png: $(FINAL).odb $(FLOW_DIR)/picture.py
+	$(call run,PICTURE_DEF=$(FINAL).def PICTURE=$@ PICTURE_LAYERS="OUTLINE PLACEMENT_BLK Metal4 Metal5 TopMetal1" $(KLAYOUT) -zz -r $(FLOW_DIR)/picture.py,9_picture)
 
 # Cells by unit and worst paths after placement, and with the routing
 # usage after the final run
@@ -92,7 +99,7 @@ $(BUILD_DIR)/pictures/place.done: $(BUILD_DIR)/5_place.odb
 	$(MAKE) --no-print-directory pictures-place PICTURES=$(BUILD_DIR)/pictures PICTURES_PLACE_DEF=$(BUILD_DIR)/5_place.def
 	touch $@
 
-$(BUILD_DIR)/pictures/final.done: $(BUILD_DIR)/9_final.odb
+$(BUILD_DIR)/pictures/final.done: $(FINAL).odb
 	$(MAKE) --no-print-directory pictures PICTURES=$(BUILD_DIR)/pictures PICTURES_FROM=$(BUILD_DIR) PICTURES_NAME=final
 	touch $@
 
@@ -105,12 +112,21 @@ $(BUILD_DIR)/7_groute.odb: $(KEYS)/groute.key | $(BUILD_DIR)/6_cts.odb
 $(BUILD_DIR)/8_route.odb: $(KEYS)/route.key | $(BUILD_DIR)/7_groute.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/detail_route.tcl,8_route)
 
-# Final database, netlist and DEF from the repair rounds, then the GDS
+# Repair round on extracted parasitics (its database keeps the name
+# 9_final that it had as the last stage)
 $(BUILD_DIR)/9_final.odb: $(KEYS)/final.key | $(BUILD_DIR)/8_route.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/eco.tcl,9_eco)
 
-$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb
-	$(call run,$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py,9_gds)
+# Closure round: clock tree fixes on the extraction, then repair on global
+# routes and a full reroute; the final database, netlist, DEF and GDS
+$(BUILD_DIR)/10_prepared.odb: $(KEYS)/prepare.key | $(BUILD_DIR)/9_final.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure_prepare.tcl,10_prepare)
+
+$(FINAL).odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure.tcl,10_closure)
+
+$(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/gds.py
+	$(call run,GDS_STAGE=$(FINAL_STAGE) $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py,10_gds)
 
 # CI: the flow through placement, then the floorplan and scan check
 ci-flow: place

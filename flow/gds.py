@@ -8,8 +8,9 @@ build = os.environ["BUILD_DIR"]
 platform = os.environ["PLATFORM_DIR"]
 sram_dir = os.environ["SRAM_DIR"]
 top_name = os.environ.get("DESIGN_TOP", "kdet")
-def_file = os.path.join(build, "9_final.def")
-out_file = os.path.join(build, "9_final.gds")
+stage = os.environ["GDS_STAGE"]
+def_file = os.path.join(build, stage + ".def")
+out_file = os.path.join(build, stage + ".gds")
 
 # Macros named in the DEF
 with open(def_file) as handle:

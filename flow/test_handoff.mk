@@ -1,7 +1,7 @@
 # Scan chains, test-mode rules and the capture test of the routed kdet
 
-TEST_ODB ?= $(BUILD_DIR)/9_final.odb
-TEST_NETLIST ?= $(BUILD_DIR)/9_final.v
+TEST_ODB ?= $(FINAL).odb
+TEST_NETLIST ?= $(FINAL).v
 TEST_SYNTH_NETLIST ?= $(BUILD_DIR)/1_synth.v
 TEST_DIR ?= build/handoff-test
 CAPTURE_PATTERNS ?= 4

@@ -1,6 +1,6 @@
 # Hand-off views and the acceptance report of kdet
 
-ODB ?= $(BUILD_DIR)/9_final.odb
+ODB ?= $(FINAL).odb
 GDS ?= $(ODB:.odb=.gds)
 VIEWS ?= $(BUILD_DIR)/views
 VIEW_THREADS ?= 4
