@@ -64,7 +64,6 @@ puts "closure: $unrouted nets unrouted"
 global_route -congestion_iterations 50 -congestion_report_file $reports/closure_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing closure_global_route
-round_misses closure_global_route
 
 # Repair on global routes
 set before [cell_states]
@@ -76,7 +75,6 @@ legalize_changed $before
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing closure_repaired
-round_misses closure_repaired
 
 # Chains of rebuffer cells are counted, not removed: the clock stage's
 # removal times by placement, which lost the global-route repair's gain in

@@ -19,7 +19,7 @@ source $::env(FLOW_DIR)/eco_procs.tcl
 # in the earlier passes (cts estimate 2.718 ns, routed 2.760 ns).
 set insertion_target 2.64
 set insertion_passes 6
-set stronger_buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set stronger_buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 open_stage $build/9_final.odb 1
 set block [ord::get_db_block]
