@@ -7,9 +7,10 @@
 #  - Three leaf buffers of the macro clock advance were left without loads
 #    (clkbuf_macro_1 to 3), so their nets had no wires: they go.
 #  - The clk insertion delay was 2.760 ns against 2.7. Only 12 registers
-#    were over 2.7 ns and 41 over 2.62 ns, all below six leaf buffers whose
-#    parent buffers drive up to 0.21 pF with 0.14 ns of transition. Those
-#    parents, or the leaf buffers themselves, get the next drive strength.
+#    were over 2.7 ns and 41 over 2.62 ns, all below the six leaf buffers
+#    of one parent buffer that drives 0.21 pF with 0.14 ns of transition.
+#    The buffers above the latest sinks get the next drive strength where
+#    that brings the tail earlier.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
@@ -87,39 +88,47 @@ proc stronger {master} {
     return [lindex $stronger_buffer [expr {$index + 1}]]
 }
 
-for {set pass 1} {$pass <= $insertion_passes} {incr pass} {
-    set arrivals [clk_sink_arrivals]
-    set latest [lindex $arrivals 0 0]
-    puts [format "insertion pass %d: latest clk sink %.3f ns" $pass $latest]
-    if {$latest <= $insertion_target} break
-    # Each late sink's leaf buffer, and the leaf buffer's parent
-    set chosen [dict create]
-    foreach entry $arrivals {
-        lassign $entry arrival iterm
-        if {$arrival <= $insertion_target} break
-        set leaf [net_driver [$iterm getNet]]
-        if {$leaf eq "" || [dict exists $chosen [$leaf getName]]} continue
-        set parent [net_driver [[$leaf findITerm A] getNet]]
-        # The parent first, since it drives the leaf's slow input edge;
-        # the leaf once its parent is at the strongest size
-        foreach candidate [list $parent $leaf] {
-            if {$candidate eq "" || ![string match clkbuf_* [$candidate getName]]} continue
-            set master [stronger [[$candidate getMaster] getName]]
-            if {$master eq ""} continue
-            dict set chosen [$leaf getName] [list $candidate $master]
+# Each pass takes the latest sink and tries the buffers above it, nearest
+# first up to three levels, each at the next drive strength. A trial is kept
+# only if the latest sink of the whole clock comes earlier, since a stronger
+# buffer also loads its own driver: on this database the late leaf buffers
+# made the tail later once their parent was at buf_16 (2.694 to 2.704 ns).
+proc latest_arrival {} {
+    return [lindex [clk_sink_arrivals] 0]
+}
+
+set insertion_levels 3
+lassign [latest_arrival] latest latest_iterm
+puts [format "insertion: latest clk sink %.3f ns at %s/%s" $latest \
+    [[$latest_iterm getInst] getName] [[$latest_iterm getMTerm] getName]]
+for {set pass 1} {$pass <= $insertion_passes && $latest > $insertion_target} {incr pass} {
+    set buffers {}
+    set net [$latest_iterm getNet]
+    for {set level 0} {$level < $insertion_levels} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+        lappend buffers $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    set kept 0
+    foreach inst $buffers {
+        set old [[$inst getMaster] getName]
+        set new [stronger $old]
+        if {$new eq ""} continue
+        replace_cell [$inst getName] $new
+        lassign [latest_arrival] trial trial_iterm
+        if {$trial < $latest - 0.001} {
+            puts [format "insertion pass %d: %s %s -> %s, latest %.3f to %.3f ns" $pass [$inst getName] $old $new $latest $trial]
+            set latest $trial
+            set latest_iterm $trial_iterm
+            set kept 1
             break
         }
+        puts [format "insertion pass %d: %s %s -> %s tried, latest %.3f ns, undone" $pass [$inst getName] $old $new $trial]
+        replace_cell [$inst getName] $old
     }
-    set resized {}
-    dict for {leaf choice} $chosen {
-        lassign $choice inst master
-        if {[$inst getName] in $resized} continue
-        puts "insertion pass $pass: [$inst getName] [[$inst getMaster] getName] -> $master (above $leaf)"
-        replace_cell [$inst getName] $master
-        lappend resized [$inst getName]
-    }
-    if {![llength $resized]} {
-        puts "insertion pass $pass: no clock buffer left to strengthen"
+    if {!$kept} {
+        puts "insertion pass $pass: no stronger buffer above [[$latest_iterm getInst] getName] brings the tail earlier"
         break
     }
 }
