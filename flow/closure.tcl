@@ -12,8 +12,9 @@
 # Global routes read more pessimistic than the extraction of the detailed
 # routes: the worst slack was 0.118 ns better after routing than after the
 # global-route repair in the fourth pass (-0.832 to -0.714 ns) and 0.239 ns
-# in the third (-0.821 to -0.582), so a margin of 0.15 ns here is expected to
-# leave positive slack after routing.
+# in the third (-0.821 to -0.582). On 9_final the global routes read the
+# same worst slack as its extraction (-0.261 ns). A margin of 0.15 ns here
+# is meant to leave positive slack after routing.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
@@ -66,15 +67,28 @@ estimate_parasitics -global_routing
 report_stage_timing closure_global_route
 
 # Repair on global routes
+# Every wire is made again, so every cell may move in legalization. In a
+# first try, which locked the cells that the repair left alone as eco.tcl
+# does, the new buffers went to free sites up to 240 um away in the padded
+# moments area, and the repair's +0.029 ns became -1.366 ns once the moved
+# cells were routed again (pick_rebased into acc_record). That try also ran
+# repair_design first, whose fan-out buffering of the pick nets read
+# -1.675 ns: sign-off's electrical checks passed on 9_final, so it is left
+# out. Rounds repeat, a bounded number of times, while the global routes
+# miss the margin.
+set closure_repair_rounds 3
 set before [cell_states]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_slack_margin
-legalize_changed $before
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_stage_timing closure_repaired
+for {set round 1} {$round <= $closure_repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_slack_margin
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_stage_timing closure_repaired_$round
+    lassign [stage_slack] wns tns hold
+    if {$wns >= $closure_setup_margin && $hold >= 0} break
+}
 
 # Chains of rebuffer cells are counted, not removed: the clock stage's
 # removal times by placement, which lost the global-route repair's gain in
@@ -95,7 +109,7 @@ puts "closure: rebuffer cells driving only another rebuffer cell: $chained"
 # Diodes for the global routes, legalized once more
 repair_antennas -iterations 3 -ratio_margin 30
 global_route -start_incremental
-legalize_changed $before
+detailed_placement
 global_route -end_incremental
 
 puts "closure: [llength [changed_cells $before]] cells new, resized or moved"
