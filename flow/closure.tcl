@@ -1,25 +1,26 @@
-# Closure round, second part: repair on global routes and a full reroute
-# The repair round of eco.tcl times the extracted database, where a new net
-# has no parasitics, so it only sizes cells and swaps pins. On its final
-# database of the fourth closure pass the remaining setup misses (-0.261 ns,
-# all in the label table) ran through long single-load wires driven by cells
-# that have no larger size: a nand3b_1 on 0.094 pF took 1.10 ns and an
-# a21oi_2 on 0.128 pF 1.02 ns (runs/2026-12-25-closure-pass4.rst). Only a
-# repeater mends such a wire. This round times global routes, where new
-# nets get wires as they are made, repairs setup with buffering to a margin
-# and hold at every corner, and routes the whole design again.
+# Closure round, second part: repair on the extraction, port hold margin
+# and a full reroute
+# This round takes the clock fixes of closure_prepare.tcl and the port hold
+# margin below through a repair round like eco.tcl's: sizing and pin swaps on
+# the extraction of 9_final, hold repair at every corner, and the whole
+# design routed again from the global routes.
 #
-# Global routes read more pessimistic than the extraction of the detailed
-# routes: the worst slack was 0.118 ns better after routing than after the
-# global-route repair in the fourth pass (-0.832 to -0.714 ns) and 0.239 ns
-# in the third (-0.821 to -0.582). On 9_final the global routes read the
-# same worst slack as its extraction (-0.261 ns). A margin of 0.15 ns here
-# is meant to leave positive slack after routing.
+# A first version repaired on new global routes instead, where new nets get
+# wires, with buffering to a margin of 0.15 ns (runs/2026-12-25-closure-pass5.rst).
+# It did not converge: the global routes put the worst paths into the moments
+# unit's operand picks (pick_rebased into acc_sv_top, -0.261 ns) where the
+# extraction has the label table, the repair reached +0.029 ns, and once its
+# buffers were legalized and routed the picks read -1.366 ns with the other
+# cells locked and -1.050 ns with every cell free, through new chains of
+# buf_1 rebuffer cells. Its second and third rounds did not recover.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 
-set closure_setup_margin 0.15
+# Sizing and pin swaps only, on the extraction, as eco.tcl does (eco.tcl
+# gives the reason), to a margin for the reroute
+set closure_setup_margin 0.10
+set closure_setup_moves "sizeup,swap"
 set antenna_passes 3
 
 # Port hold margin
@@ -38,10 +39,6 @@ open_stage $build/10_prepared.odb 1
 set block [ord::get_db_block]
 apply_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
-set_global_routing_layer_adjustment Metal2 $metal2_adjustment
-set_global_routing_layer_adjustment Metal3 $metal3_adjustment
-set_global_routing_layer_adjustment Metal4-$max_routing_layer $upper_adjustment
-
 # The functional constraints' port budgets with the hold margin: inputs may
 # change that much earlier, and outputs must hold that much longer.
 set core_outside [at_mean_arrival clk]
@@ -51,65 +48,23 @@ set_input_delay {*}$core_outside -min [expr {-$port_hold_margin}] $hold_inputs
 set_output_delay {*}$core_outside -min [expr {-$port_hold_margin}] $hold_outputs
 puts "port hold margin $port_hold_margin ns on [llength $hold_inputs] inputs and [llength $hold_outputs] outputs"
 
-# The old wires go; global routes are made again
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
-    }
-}
-puts "closure: $unrouted nets unrouted"
-global_route -congestion_iterations 50 -congestion_report_file $reports/closure_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage_timing closure_global_route
+read_stage_spef $build/9_final.spef
+report_stage_timing closure_start
 
-# Repair on global routes
-# Every wire is made again, so every cell may move in legalization. In a
-# first try, which locked the cells that the repair left alone as eco.tcl
-# does, the new buffers went to free sites up to 240 um away in the padded
-# moments area, and the repair's +0.029 ns became -1.366 ns once the moved
-# cells were routed again (pick_rebased into acc_record). That try also ran
-# repair_design first, whose fan-out buffering of the pick nets read
-# -1.675 ns: sign-off's electrical checks passed on 9_final, so it is left
-# out. Rounds repeat, a bounded number of times, while the global routes
-# miss the margin.
-set closure_repair_rounds 3
+# Repair on the extraction
 set before [cell_states]
-for {set round 1} {$round <= $closure_repair_rounds} {incr round} {
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $closure_setup_margin -repair_tns 100 -skip_last_gasp
-    repair_timing -hold -hold_margin $hold_slack_margin
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    report_stage_timing closure_repaired_$round
-    lassign [stage_slack] wns tns hold
-    if {$wns >= $closure_setup_margin && $hold >= 0} break
-}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $closure_setup_margin -sequence $closure_setup_moves -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_slack_margin -skip_buffer_removal
+legalize_changed $before
+global_route -end_incremental
+report_stage_timing closure_repaired
 
-# Chains of rebuffer cells are counted, not removed: the clock stage's
-# removal times by placement, which lost the global-route repair's gain in
-# the fourth pass (-0.187 ns before it, -0.832 ns after).
-set chained 0
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
-    }
-    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} { incr chained }
-}
-puts "closure: rebuffer cells driving only another rebuffer cell: $chained"
-
-# Diodes for the global routes, legalized once more
+# Diodes for the old wires, legalized once more
 repair_antennas -iterations 3 -ratio_margin 30
 global_route -start_incremental
-detailed_placement
+legalize_changed $before
 global_route -end_incremental
 
 puts "closure: [llength [changed_cells $before]] cells new, resized or moved"
