@@ -61,6 +61,11 @@ route-5    route     -0.714      -77.144     +0.012     0          0      n/a   
 eco-7      final     -0.261      -2.127      +0.024     0          0      1.648       two antenna passes, full reroute
 signoff-7  final     -0.261      -2.125      +0.024     0          0      1.648       make signoff --record, FAIL
 signoff-8  final     -0.261      -2.125      +0.024     0          0      1.648       release run, FAIL on slack
+closure-1  final     -1.366      -9.783      +0.031     0          n/a    n/a         global-route repair, stopped
+closure-2  final     -1.050      -2.595      +0.028     0          n/a    n/a         same, every cell free, stopped
+closure-3  final     -0.118      -2.804      +0.018     0          0      1.653       clock fixes, port hold, reroute
+signoff-9  final     -0.117      -2.799      +0.018     0          0      1.653       make signoff --record, OPEN
+place-9    place     +0.094      0.000       -0.670     0.0997     n/a    1.524       pick copies kept, 3 threads
 =========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -91,6 +96,14 @@ checks fail (acceptance, clock-tree, view-check and its self test). groute-7 rea
 -1.650 ns before its repair. signoff-7 fails only on the stale pending row
 ``kdet:antenna``, which was then removed. signoff-8 is ``signoff run
 --release`` on the same database at commit 60c7c4e (1,951 s).
+
+closure-1 to signoff-9 are the fifth closure pass
+(``2026-12-25-closure-pass5.rst``): closure rounds on the final database of
+eco-7. closure-1 and closure-2 time global routes (hold with 0.5 ns of port
+margin) and were stopped; closure-3 is the kept round, on the flow's
+extraction. place-9 places the RTL with the operand pick copies in a build
+folder of its own at 3 threads, so it is not comparable step for step with
+place-8 at 12 threads.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
