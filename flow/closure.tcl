@@ -33,6 +33,8 @@ set antenna_passes 3
 # much more hold requirement here than the functional constraints give.
 # Delay cells take about twice as long at slow as at fast, so the fast
 # figure serves both corners. Their setup budgets keep over 3 ns of slack.
+# The fifth pass left out the scan ports of clk, and scan_out[2] then
+# missed by 0.038 ns at fast, so they take the margin too.
 set port_hold_margin 0.5
 
 open_stage $build/10_prepared.odb 1
@@ -42,8 +44,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # The functional constraints' port budgets with the hold margin: inputs may
 # change that much earlier, and outputs must hold that much longer.
 set core_outside [at_mean_arrival clk]
-set hold_inputs [get_ports {sen_rgb_* sen_trc_* sen_prf_* rpt_ready}]
-set hold_outputs [get_ports {map_valid map_sol map_data[*] rpt_valid rpt_data[*]}]
+set hold_inputs [get_ports {sen_rgb_* sen_trc_* sen_prf_* rpt_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set hold_outputs [get_ports {map_valid map_sol map_data[*] rpt_valid rpt_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -min [expr {-$port_hold_margin}] $hold_inputs
 set_output_delay {*}$core_outside -min [expr {-$port_hold_margin}] $hold_outputs
 puts "port hold margin $port_hold_margin ns on [llength $hold_inputs] inputs and [llength $hold_outputs] outputs"
