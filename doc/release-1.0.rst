@@ -34,30 +34,38 @@ insertion delay, supply and feed points, keep-outs and test access.
 Figures
 -------
 
-The figures come from signoff-7, the ``signoff run --record`` of ``make
-signoff`` in one piece in a clean clone at commit ad8b9b6 with 12 threads
-(fourth closure pass, in ``runs/``), and from the project's checks in the
-same run. The release run of sign-off on that database, signoff-8 at
-commit 60c7c4e, ends SIGNOFF FAIL on the open setup miss alone (29 checks
-pass).
+The figures come from signoff-9, the ``signoff run --record`` of ``make
+signoff`` at commit 081c8fc (fifth closure pass, in ``runs/``), and from the
+project's checks in the same run. That run took the final database of the
+fourth pass (``make signoff`` in one piece in a clean clone at commit
+ad8b9b6, 12 threads) through the closure round in the same build folder.
+signoff-9 ends SIGNOFF OPEN with 28 checks passed and setup open.
+The release run on that database, signoff-10 (``signoff run --release`` at
+commit eba7655), ends SIGNOFF FAIL on the open setup miss alone: 29 checks
+pass, the record among them (17 of 17 figures agree with signoff-9).
 
 ================================  ==========================================
 Figure                            Value
 ================================  ==========================================
-Setup, func, slow / typ / fast    -0.261 / +2.202 / +2.828 ns
-Setup, shift, slow / typ / fast   +5.056 / +6.395 / +7.130 ns
-Hold, func, slow / typ / fast     +0.120 / +0.051 / +0.024 ns
-Hold, shift, slow / typ / fast    +0.121 / +0.051 / +0.024 ns
-Clock insertion delay (clk)       2.760 ns max, 2.170 ns mean at slow
-Clock skew (clk)                  0.949 ns (make clock-tree), 0.722 ns (sign-off)
-Static IR drop                    0.19% (2.23 mV), 90.5 mW
+Setup, func, slow / typ / fast    -0.117 / +1.697 / +2.499 ns
+Setup, shift, slow / typ / fast   +5.054 / +6.396 / +7.133 ns
+Hold, func, slow / typ / fast     +0.121 / +0.069 / +0.018 ns
+Hold, shift, slow / typ / fast    +0.121 / +0.069 / +0.018 ns
+Clock insertion delay (clk)       2.689 ns max, 2.165 ns mean at slow
+Clock skew (clk)                  0.877 ns (make clock-tree), 0.655 ns (sign-off)
+Static IR drop                    0.18% (2.21 mV), 90.6 mW
 DRC, LVS, router                  0 markers, clean, 0 violations
 Slew, capacitance, fanout, ports  within every limit, every port buffered
 Antenna                           no net over the ratio
-Cells                             91,936 synthesized, 96,460 placed, 1.648 mm²
+Cells                             91,936 synthesized, 96,791 placed, 1.653 mm²
 Die, core                         2401.44 x 1500.66 um, 2374.56 x 1485.54 um
-Bench, coverage, mutants          12 runs, 100%, 29 of 30 (signoff-8)
+Bench, coverage, mutants          12 runs, 100%, 29 of 30 (signoff-9)
 ================================  ==========================================
+
+The database comes from the RTL of commit 637230b. A later RTL change
+(commit 313da75, the moments unit's operand pick copies) has passed bench,
+coverage and mutants but has not been through the flow, gate simulation or
+the equivalence checks.
 
 Open items
 ----------
@@ -65,15 +73,14 @@ Open items
 Each item stands in ``signoff/pending`` with its figure, cause and the
 attempts made on it.
 
-* Setup at slow, -0.261 ns on 30 endpoints (2.125 ns in all), all inside
-  the label table: ``ahead_low`` into ``pair_retiring``, the retired
-  lookup into ``raw_retired``, the pass lookup into the equivalence write
-  data, ``in_use`` into ``free_label`` and the translation into
-  ``translate_root``.
-* Clock insertion delay 2.760 ns against 2.7 ns (skew 0.949 ns).
-* 2,258 clock trunk segments off Metal4 and Metal5 beyond pin access, and
-  three leaf buffers without loads whose nets carry no wire.
-* The view check: the hold slack of 46 port checks at slow and 150 at
-  fast lies below the models' clock tree spread (0.904 and 0.472 ns).
+* Setup at slow, -0.117 ns on 62 endpoints (2.799 ns in all), all inside
+  the label table: the decode of ``u_labeler.dec_loser`` into the
+  ``seeded`` flags (17 of the 20 worst), the equivalence read data into
+  ``translate_root``, the pass lookup into the equivalence write data and
+  ``scan_label`` into ``close_label``.
+* 2,265 clock trunk segments off Metal4 and Metal5 beyond pin access; the
+  detailed router takes no layer range per net.
+* The view check at fast: ``scan_out[2]`` of each instance has 0.420 ns of
+  hold against the models' clock tree spread of 0.458 ns (slow passes).
 * Three mutants survive, one proved equivalent outside sign-off.
 * Not run: the kit's extra DRC and density rules.

@@ -24,7 +24,7 @@ Try  Change                                               Outcome
                                                           on the new diodes
 2    diodes legalized with unchanged cells locked,        ``DRT-1231`` no access point on
      576 nets rerouted                                    ``rebuffer18984/X`` and ``u_label_table._23336_/A1``
-3    nets of cells within 3 um of a changed cell           ``DRT-1231`` on ``u_label_table._23336_/A1``
+3    nets of cells within 3 um of a changed cell          ``DRT-1231`` on ``u_label_table._23336_/A1``
      rerouted as well (2,341 nets)                        again
 ===  ===================================================  ==========================================
 

@@ -57,13 +57,13 @@ Result
 
 ``make groute`` on the clock stage's database (``build/kdet/7_groute.odb``):
 
-=============================  ==========  ==========  ==========  ========
-Point                          WNS (ns)    TNS (ns)    Hold (ns)   Overflow
-=============================  ==========  ==========  ==========  ========
-global route, reserve 0.65/0.5  -1.998      -616.53     -0.265      0
-global route, reserve 0.3/0.25  -0.987      -160.34     -0.149      0
-after repair on routed wires    -0.261      -0.695      +0.030      0
-=============================  ==========  ==========  ==========  ========
+==============================  ==========  ==========  ==========  ========
+Point                           WNS (ns)    TNS (ns)    Hold (ns)   Overflow
+==============================  ==========  ==========  ==========  ========
+global route, reserve 0.65/0.5   -1.998      -616.53     -0.265      0
+global route, reserve 0.3/0.25   -0.987      -160.34     -0.149      0
+after repair on routed wires     -0.261      -0.695      +0.030      0
+==============================  ==========  ==========  ==========  ========
 
 Global routing converged after 7 iterations. Repair removed 71 rebuffer
 chains on the way. Antenna repair found 241 violations, then 37, 4 and none.

@@ -1,5 +1,5 @@
 Third closure pass: the pair lookup from registered copies, port buffers
-=======================================================================
+========================================================================
 
 This pass took the RTL of commit e842cea, whose label table looks the gap
 pass's next pair up from registered copies, through the whole flow with the

@@ -1,5 +1,5 @@
 Fourth closure pass: own pass lookup, macro clock advance, one make signoff
-=========================================================================
+===========================================================================
 
 This pass took commit ad8b9b6 through ``make signoff`` in one piece, in a
 clean clone with an empty build folder, at 12 threads. It carries two RTL

@@ -157,6 +157,21 @@ equivalence memory's data input. Setup at typical fell from +2.202 to
 +1.697 ns, on ``rpt_ready`` into ``u_report.credits``, through the
 input's new hold delay.
 
+Release run (signoff-10)
+------------------------
+
+signoff-10 is ``signoff run signoff/kdet.toml --release --out
+build/signoff/kdet-release -j 12`` on the same database, in the same clone
+pulled to commit eba7655 (the record of signoff-9 and the pending rows of
+this pass), 2,270 s::
+
+    FAIL  slack        38 of 39 items passed, 366 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL kdet (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+
+A release admits nothing open, so the setup miss fails it. Every other
+check passes, and the figures agree with the record of signoff-9.
+
 Project checks in make signoff
 ------------------------------
 

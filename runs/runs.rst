@@ -13,60 +13,61 @@ extraction (one nominal RC for both corners, flow SDC); signoff-1 is
 sign-off's, with maximum RC at the slow corner and minimum at the fast one,
 hold at the fast corner, and DRC from KLayout.
 
-=========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
-Run        Stage     WNS (ns)    TNS (ns)    Hold (ns)  Overflow   DRC    Area (mm²)  Change
-=========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
-place-1    place     -3.175      -2616.3     n/a        0.62%      n/a    1.630       first flow run, 4 lanes
-place-2    place     -0.528      -231.7      n/a        0.099      n/a    1.448       2 lanes, reset tree sized up
-place-3    place     -0.895      -172.9      n/a        0.099      n/a    1.447       root-map reset flop, full repair
-place-4    place     -1.343      -7.8        -0.665     0.099      n/a    1.474       label decodes out of tree paths
-place-4b   place     -0.154      -0.93       -0.664     0.099      n/a    n/a         rebuffer chains removed (trial)
-place-5    place     -0.238      -1.63       -0.665     0.099      n/a    1.473       chain removal in the flow
-cts-1      cts       -2.388      -226.2      -1.154     n/a        n/a    n/a         stock tree, 1.45-3.99 ns latency
-cts-2      cts       -1.442      -5.00       +0.031     n/a        n/a    n/a         balanced branches, 90-cell chain
-cts-3      cts       -0.161      -0.96       +0.031     n/a        n/a    n/a         rebuffer chains removed
-groute-1   groute    n/a         n/a         n/a        no conv.   n/a    n/a         trunks across macro rows
-cts-4      cts       -0.095      -0.48       +0.025     n/a        n/a    1.577       tree buffers centred on loads
-groute-2   groute    -1.998      -616.5      -0.265     0          n/a    n/a         reserve 0.65/0.5/0.15, detours
-groute-3   groute    -0.261      -0.695      +0.030     0          n/a    1.582       reserve 0.3/0.25/0.1, repair
-route-1    route     -0.991      -186.2      -0.013     0          0      1.582       18 iterations, extracted
-signoff-1  final     -1.734      -846.1      -0.034     0          0      1.582       full sign-off, no ECO round
-eco-1..3   eco       n/a         n/a         n/a        n/a        n/a    n/a         stopped: DPL-0011, DRT-1231
-place-6    place     +0.134      0.000       n/a        0.099      n/a    1.492       sign-off corners and RC, margin 0.3
-cts-5      cts       -0.025      -0.025      +0.025     n/a        n/a    n/a         gates over 256 registers cloned
-cts-span   cts       -0.027      -0.027      +0.025     n/a        n/a    n/a         trial: also gates over 400 um
-groute-4   groute    -0.479      -5.628      +0.028     0          n/a    n/a         repaired with margin 0.1
-route-2    route     -0.817      -70.835     -0.026     0          0      1.611       18 iterations, flow extraction
-signoff-2  route     -0.817      -70.82      -0.026     0          0      1.611       full sign-off of the routed db
-eco-4      final     -2.519      -223.16     +0.026     0          0      1.614       repair round, full reroute
-signoff-3  final     -2.519      -223.2      +0.026     0          0      1.614       full sign-off --record, final db
-cts-6      cts       -0.030      -0.030      +0.030     n/a        n/a    n/a         clones by spread, trunk moves
-groute-5   groute    -0.663      -6.976      +0.030     0          n/a    n/a         repaired with margin 0.1
-route-3    route     -0.846      -80.06      +0.021     0          0      1.614       16 iterations, flow extraction
-signoff-4  route     -0.846      -80.06      +0.024     0          0      1.614       layout, decks, timing of routed db
-eco-5      final     -0.593      -2.818      +0.029     0          0      1.617       sizing-only round, full reroute
-signoff-5  final     -0.593      -2.818      +0.033     0          0      1.617       full sign-off --record, final db
-signoff-5b final     -0.593      -2.818      +0.033     0          0      1.617       same, stale clocks row removed
-place-7    place     -0.342      -3.182      -0.666     0.099      n/a    1.492       pair lookup copies, port buffers
-cts-7      cts       -0.487      -6.374      +0.027     n/a        n/a    n/a         as cts-6, 12 threads
-groute-6   groute    n/a         n/a         n/a        0          n/a    n/a         stopped: RSZ-0074 after GRT-0304
-groute-6b  groute    -0.821      -20.195     -0.047     0          n/a    n/a         changed nets routed before retiming
-route-4    route     -0.582      -59.734     +0.020     0          0      n/a         27 iterations, flow extraction
-eco-6      final     -0.505      -8.533      +0.031     0          0      1.614       sizing-only round, full reroute
-signoff-6  final     -0.505      -8.533      +0.029     0          0      1.614       full sign-off --record, OPEN
-place-8    place     +0.211      0.000       -0.659     0.099      n/a    1.525       own pass lookup, pick copies
-cts-8      cts       +0.107      0.000       +0.026     n/a        n/a    n/a         macros clocked earlier
-groute-7   groute    -0.832      -11.746     -0.019     0          n/a    n/a         repaired with margin 0.1
-route-5    route     -0.714      -77.144     +0.012     0          0      n/a         22 iterations, flow extraction
-eco-7      final     -0.261      -2.127      +0.024     0          0      1.648       two antenna passes, full reroute
-signoff-7  final     -0.261      -2.125      +0.024     0          0      1.648       make signoff --record, FAIL
-signoff-8  final     -0.261      -2.125      +0.024     0          0      1.648       release run, FAIL on slack
-closure-1  final     -1.366      -9.783      +0.031     0          n/a    n/a         global-route repair, stopped
-closure-2  final     -1.050      -2.595      +0.028     0          n/a    n/a         same, every cell free, stopped
-closure-3  final     -0.118      -2.804      +0.018     0          0      1.653       clock fixes, port hold, reroute
-signoff-9  final     -0.117      -2.799      +0.018     0          0      1.653       make signoff --record, OPEN
-place-9    place     +0.094      0.000       -0.670     0.0997     n/a    1.524       pick copies kept, 3 threads
-=========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
+==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
+Run         Stage     WNS (ns)    TNS (ns)    Hold (ns)  Overflow   DRC    Area (mm²)  Change
+==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
+place-1     place     -3.175      -2616.3     n/a        0.62%      n/a    1.630       first flow run, 4 lanes
+place-2     place     -0.528      -231.7      n/a        0.099      n/a    1.448       2 lanes, reset tree sized up
+place-3     place     -0.895      -172.9      n/a        0.099      n/a    1.447       root-map reset flop, full repair
+place-4     place     -1.343      -7.8        -0.665     0.099      n/a    1.474       label decodes out of tree paths
+place-4b    place     -0.154      -0.93       -0.664     0.099      n/a    n/a         rebuffer chains removed (trial)
+place-5     place     -0.238      -1.63       -0.665     0.099      n/a    1.473       chain removal in the flow
+cts-1       cts       -2.388      -226.2      -1.154     n/a        n/a    n/a         stock tree, 1.45-3.99 ns latency
+cts-2       cts       -1.442      -5.00       +0.031     n/a        n/a    n/a         balanced branches, 90-cell chain
+cts-3       cts       -0.161      -0.96       +0.031     n/a        n/a    n/a         rebuffer chains removed
+groute-1    groute    n/a         n/a         n/a        no conv.   n/a    n/a         trunks across macro rows
+cts-4       cts       -0.095      -0.48       +0.025     n/a        n/a    1.577       tree buffers centred on loads
+groute-2    groute    -1.998      -616.5      -0.265     0          n/a    n/a         reserve 0.65/0.5/0.15, detours
+groute-3    groute    -0.261      -0.695      +0.030     0          n/a    1.582       reserve 0.3/0.25/0.1, repair
+route-1     route     -0.991      -186.2      -0.013     0          0      1.582       18 iterations, extracted
+signoff-1   final     -1.734      -846.1      -0.034     0          0      1.582       full sign-off, no ECO round
+eco-1..3    eco       n/a         n/a         n/a        n/a        n/a    n/a         stopped: DPL-0011, DRT-1231
+place-6     place     +0.134      0.000       n/a        0.099      n/a    1.492       sign-off corners and RC, margin 0.3
+cts-5       cts       -0.025      -0.025      +0.025     n/a        n/a    n/a         gates over 256 registers cloned
+cts-span    cts       -0.027      -0.027      +0.025     n/a        n/a    n/a         trial: also gates over 400 um
+groute-4    groute    -0.479      -5.628      +0.028     0          n/a    n/a         repaired with margin 0.1
+route-2     route     -0.817      -70.835     -0.026     0          0      1.611       18 iterations, flow extraction
+signoff-2   route     -0.817      -70.82      -0.026     0          0      1.611       full sign-off of the routed db
+eco-4       final     -2.519      -223.16     +0.026     0          0      1.614       repair round, full reroute
+signoff-3   final     -2.519      -223.2      +0.026     0          0      1.614       full sign-off --record, final db
+cts-6       cts       -0.030      -0.030      +0.030     n/a        n/a    n/a         clones by spread, trunk moves
+groute-5    groute    -0.663      -6.976      +0.030     0          n/a    n/a         repaired with margin 0.1
+route-3     route     -0.846      -80.06      +0.021     0          0      1.614       16 iterations, flow extraction
+signoff-4   route     -0.846      -80.06      +0.024     0          0      1.614       layout, decks, timing of routed db
+eco-5       final     -0.593      -2.818      +0.029     0          0      1.617       sizing-only round, full reroute
+signoff-5   final     -0.593      -2.818      +0.033     0          0      1.617       full sign-off --record, final db
+signoff-5b  final     -0.593      -2.818      +0.033     0          0      1.617       same, stale clocks row removed
+place-7     place     -0.342      -3.182      -0.666     0.099      n/a    1.492       pair lookup copies, port buffers
+cts-7       cts       -0.487      -6.374      +0.027     n/a        n/a    n/a         as cts-6, 12 threads
+groute-6    groute    n/a         n/a         n/a        0          n/a    n/a         stopped: RSZ-0074 after GRT-0304
+groute-6b   groute    -0.821      -20.195     -0.047     0          n/a    n/a         changed nets routed before retiming
+route-4     route     -0.582      -59.734     +0.020     0          0      n/a         27 iterations, flow extraction
+eco-6       final     -0.505      -8.533      +0.031     0          0      1.614       sizing-only round, full reroute
+signoff-6   final     -0.505      -8.533      +0.029     0          0      1.614       full sign-off --record, OPEN
+place-8     place     +0.211      0.000       -0.659     0.099      n/a    1.525       own pass lookup, pick copies
+cts-8       cts       +0.107      0.000       +0.026     n/a        n/a    n/a         macros clocked earlier
+groute-7    groute    -0.832      -11.746     -0.019     0          n/a    n/a         repaired with margin 0.1
+route-5     route     -0.714      -77.144     +0.012     0          0      n/a         22 iterations, flow extraction
+eco-7       final     -0.261      -2.127      +0.024     0          0      1.648       two antenna passes, full reroute
+signoff-7   final     -0.261      -2.125      +0.024     0          0      1.648       make signoff --record, FAIL
+signoff-8   final     -0.261      -2.125      +0.024     0          0      1.648       release run, FAIL on slack
+closure-1   final     -1.366      -9.783      +0.031     0          n/a    n/a         global-route repair, stopped
+closure-2   final     -1.050      -2.595      +0.028     0          n/a    n/a         same, every cell free, stopped
+closure-3   final     -0.118      -2.804      +0.018     0          0      1.653       clock fixes, port hold, reroute
+signoff-9   final     -0.117      -2.799      +0.018     0          0      1.653       make signoff --record, OPEN
+signoff-10  final     -0.117      -2.799      +0.018     0          0      1.653       release run, FAIL on slack
+place-9     place     +0.094      0.000       -0.670     0.0997     n/a    1.524       pick copies kept, 3 threads
+==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
 typical and fast corners with sign-off's capacitance scaling and the
@@ -97,7 +98,7 @@ checks fail (acceptance, clock-tree, view-check and its self test). groute-7 rea
 ``kdet:antenna``, which was then removed. signoff-8 is ``signoff run
 --release`` on the same database at commit 60c7c4e (1,951 s).
 
-closure-1 to signoff-9 are the fifth closure pass
+closure-1 to signoff-10 are the fifth closure pass
 (``2026-12-25-closure-pass5.rst``): closure rounds on the final database of
 eco-7. closure-1 and closure-2 time global routes (hold with 0.5 ns of port
 margin) and were stopped; closure-3 is the kept round, on the flow's
