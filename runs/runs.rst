@@ -102,9 +102,13 @@ closure-1 to signoff-10 are the fifth closure pass
 (``2026-12-25-closure-pass5.rst``): closure rounds on the final database of
 eco-7. closure-1 and closure-2 time global routes (hold with 0.5 ns of port
 margin) and were stopped; closure-3 is the kept round, on the flow's
-extraction. place-9 places the RTL with the operand pick copies in a build
-folder of its own at 3 threads, so it is not comparable step for step with
-place-8 at 12 threads.
+extraction. place-9 places the RTL with the operand pick copies (commit
+313da75) in a build folder of its own at 3 threads. A clean clone at commit
+4622d6d then ran ``.ci/run`` with an empty ``HOME`` and passed in 45 minutes:
+model checks, bench 16 of 16, coverage, mutants (survivors 108 and 110), the
+placement at 12 threads, which repeated place-9 exactly (+0.094 ns, 91,246
+instances), the floorplan check (165 passed) and its self test (4 of 4), and
+``signoff run --early``.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
