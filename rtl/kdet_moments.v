@@ -368,9 +368,7 @@ module kdet_moments (
     // The source of the accumulate stage's input is decoded a stage ahead into
     // one-hot flops, so the wide selection is a single AND-OR level. Each pick
     // is held in one copy for each 48-bit quarter of the record, so that no
-    // pick flop drives the whole 192-bit selection. Each copy has an always
-    // block of its own: bits of one register with equal inputs were joined
-    // into one flop by synthesis, keep or not.
+    // pick flop drives the whole 192-bit selection.
     localparam integer PICK_COPIES = 4;
     localparam integer PICK_WIDTH = 192 / PICK_COPIES;
     (* keep *) reg [PICK_COPIES-1:0] pick_sum;
@@ -378,21 +376,14 @@ module kdet_moments (
     (* keep *) reg [PICK_COPIES-1:0] pick_earlier;
     (* keep *) reg [PICK_COPIES-1:0] pick_rebased;
     reg          in_valid;
-    genvar       copy;
 
-    generate
-        for (copy = 0; copy < PICK_COPIES; copy = copy + 1) begin : g_pick_copy
-            always @(posedge clk) begin
-                pick_sum[copy] <= token_forward[4] & (token_depth[4] == 2'd0);
-                pick_previous[copy] <= token_forward[4] & (token_depth[4] == 2'd1);
-                pick_earlier[copy] <= token_forward[4] & token_depth[4][1];
-                pick_rebased[copy] <= ~token_forward[4] & in_present;
-            end
-        end
-    endgenerate
-
-    always @(posedge clk)
+    always @(posedge clk) begin
+        pick_sum <= {PICK_COPIES{token_forward[4] & (token_depth[4] == 2'd0)}};
+        pick_previous <= {PICK_COPIES{token_forward[4] & (token_depth[4] == 2'd1)}};
+        pick_earlier <= {PICK_COPIES{token_forward[4] & token_depth[4][1]}};
+        pick_rebased <= {PICK_COPIES{~token_forward[4] & in_present}};
         in_valid <= token_forward[4] | in_present;
+    end
 
     // Record accumulator and write-back sum
     reg  [191:0] acc_record;
