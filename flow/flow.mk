@@ -26,7 +26,7 @@ export TMPDIR := /tmp
 
 KEYS := $(BUILD_DIR)/keys
 # The final database, netlist, DEF, SPEF and GDS
-FINAL_STAGE := 10_final
+FINAL_STAGE := 11_final
 FINAL := $(BUILD_DIR)/$(FINAL_STAGE)
 LOGS := $(BUILD_DIR)/logs
 
@@ -48,13 +48,14 @@ KEY_route := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/detail_route.tcl)-$(KEY_gro
 KEY_final := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_route)
 KEY_prepare := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure_prepare.tcl $(FLOW_DIR)/eco_procs.tcl)-$(KEY_final)
 KEY_closure := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_prepare)
+KEY_trunk := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/trunk_final.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_closure)
 KEY_picture := $(call content,$(FLOW_DIR)/picture.py)-$(KEY_place)
 
 $(KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
 	@if [ "$$(cat $@ 2>/dev/null)" != "$(KEY_$*)" ]; then echo "$(KEY_$*)" > $@; fi
 
-.PHONY: FORCE synth floorplan scan pdn place cts groute route eco closure final picture ci-flow check-floorplan check-floorplan-selftest clean
+.PHONY: FORCE synth floorplan scan pdn place cts groute route eco closure trunk final picture ci-flow check-floorplan check-floorplan-selftest clean
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -66,7 +67,8 @@ cts: $(BUILD_DIR)/6_cts.odb
 groute: $(BUILD_DIR)/7_groute.odb
 route: $(BUILD_DIR)/8_route.odb
 eco: $(BUILD_DIR)/9_final.odb
-closure: $(FINAL).odb
+closure: $(BUILD_DIR)/10_final.odb
+trunk: $(FINAL).odb
 final: $(FINAL).gds $(BUILD_DIR)/reports/final.png $(BUILD_DIR)/pictures/final.done
 
 $(BUILD_DIR)/1_synth.v: $(KEYS)/synth.key
@@ -117,16 +119,24 @@ $(BUILD_DIR)/8_route.odb: $(KEYS)/route.key | $(BUILD_DIR)/7_groute.odb
 $(BUILD_DIR)/9_final.odb: $(KEYS)/final.key | $(BUILD_DIR)/8_route.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/eco.tcl,9_eco)
 
-# Closure round: clock tree fixes on the extraction, then repair on global
-# routes and a full reroute; the final database, netlist, DEF and GDS
+# Closure round: clock tree fixes on the extraction, then repair on the
+# extraction, long-wire buffers and a full reroute (database, netlist, DEF
+# and SPEF as 10_final)
 $(BUILD_DIR)/10_prepared.odb: $(KEYS)/prepare.key | $(BUILD_DIR)/9_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure_prepare.tcl,10_prepare)
 
-$(FINAL).odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
+$(BUILD_DIR)/10_final.odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure.tcl,10_closure)
 
+# Clock trunks moved onto Metal4 and Metal5, each routing pass in a process
+# of its own; the final database, netlist, DEF and SPEF
+$(FINAL).odb: $(KEYS)/trunk.key | $(BUILD_DIR)/10_final.odb
+	$(call run,TRUNK_PASS=layers TRUNK_FROM=$(BUILD_DIR)/10_final.odb TRUNK_TO=$(BUILD_DIR)/11_trunk_layers.odb $(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_layers)
+	$(call run,TRUNK_PASS=cleanup TRUNK_FROM=$(BUILD_DIR)/11_trunk_layers.odb TRUNK_TO=$(BUILD_DIR)/11_trunk.odb $(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_cleanup)
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_final.tcl,11_final)
+
 $(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/gds.py
-	$(call run,GDS_STAGE=$(FINAL_STAGE) $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py,10_gds)
+	$(call run,GDS_STAGE=$(FINAL_STAGE) $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py,$(FINAL_STAGE)_gds)
 
 # CI: the flow through placement, then the floorplan and scan check
 ci-flow: place

@@ -1,0 +1,206 @@
+# Clock trunk nets on Metal4 and Metal5 after detailed routing
+# The detailed router has no layer range for one net: a net's guides only
+# weigh its cost, global routing gives every pin gcell guides on Metal1 to
+# Metal3, and the range of set_routing_layers -signal holds for every net.
+# So the trunk nets are routed again in a pass of their own with Metal4 to
+# Metal5 as the signal range and every other wire marked FIXED, which the
+# router leaves in place. A second pass, with the trunk nets FIXED, mends
+# what the first left against its fixed neighbours. Each pass must run in an
+# openroad process of its own: a second detailed_route in one session keeps
+# the router's copy of the design and ignores both the range and the marks.
+
+# Trunk nets
+# As make acceptance counts them: clock nets from the clock ports through
+# buffers, inverters and clock gates, and nets marked CLOCK, that drive no
+# flop, latch or macro clock pin.
+proc clock_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { return 1 }
+    return [regexp {^sg13g2_(s?dfr|sdf|dfr|dll|dlh|dfs)} [$master getName]]
+}
+
+proc clock_gate {master} {
+    return [regexp {^sg13g2_s?lgcp} [$master getName]]
+}
+
+proc signal_mterms {master direction} {
+    set names {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq $direction} { lappend names [$mterm getName] }
+    }
+    return $names
+}
+
+proc trunk_nets {ports} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach name $ports {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "clock port $name has no net" }
+        lappend pending [$bterm getNet]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} { lappend pending $net }
+    }
+    set seen [dict create]
+    set trunks {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            if {[clock_sink $iterm]} { set leaf 1; continue }
+            set master [[$iterm getInst] getMaster]
+            set gated [expr {[clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+            if {!$gated && [llength [signal_mterms $master INPUT]] != 1} continue
+            foreach output [signal_mterms $master OUTPUT] {
+                set next [[[$iterm getInst] findITerm $output] getNet]
+                if {$next ne "NULL"} { lappend pending $next }
+            }
+        }
+        if {!$leaf} { lappend trunks $net }
+    }
+    return $trunks
+}
+
+# Wire type of a whole net
+# The router takes a net as fixed when the first path of its wire is FIXED,
+# so the wire is written again with the new type. Junction ids change on
+# re-encoding and are mapped from old to new. The decoder's getRect cannot be
+# called from Tcl, so patch rectangles come from the raw opcode stream
+# (opcode 14 and three operands), in the same order. The decoder and encoder
+# are made once: deleting them from Tcl corrupts the heap in this build.
+proc set_wire_type {net wire_type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} return
+    set rects {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            lappend rects [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+            incr index 3
+        }
+    }
+    if {![info exists ::wire_decoder]} {
+        set ::wire_decoder [odb::dbWireDecoder]
+        set ::wire_encoder [odb::dbWireEncoder]
+    }
+    set decoder $::wire_decoder
+    set operations {}
+    set rect_index 0
+    $decoder begin $wire
+    set opcode [$decoder next]
+    while {$opcode != $::odb::dbWireDecoder_END_DECODE} {
+        switch -- $opcode \
+            $::odb::dbWireDecoder_PATH {
+                set layer [$decoder getLayer]
+                set rule ""
+                if {[$decoder peek] == $::odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    set rule [$decoder getRule]
+                }
+                lappend operations [list path $layer $rule]
+            } \
+            $::odb::dbWireDecoder_JUNCTION {
+                set junction [$decoder getJunctionValue]
+                set rule ""
+                if {[$decoder peek] == $::odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    set rule [$decoder getRule]
+                }
+                lappend operations [list junction $junction $rule]
+            } \
+            $::odb::dbWireDecoder_SHORT {
+                lappend operations [list short [$decoder getJunctionValue] [$decoder getLayer]]
+            } \
+            $::odb::dbWireDecoder_VWIRE {
+                lappend operations [list vwire [$decoder getJunctionValue] [$decoder getLayer]]
+            } \
+            $::odb::dbWireDecoder_POINT {
+                lappend operations [list point [$decoder getJunctionId] [$decoder getPoint]]
+            } \
+            $::odb::dbWireDecoder_POINT_EXT {
+                lappend operations [list point [$decoder getJunctionId] [$decoder getPoint_ext]]
+            } \
+            $::odb::dbWireDecoder_VIA {
+                lappend operations [list via [$decoder getJunctionId] [$decoder getVia]]
+            } \
+            $::odb::dbWireDecoder_TECH_VIA {
+                lappend operations [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]
+            } \
+            $::odb::dbWireDecoder_RECT {
+                lappend operations [list rect [lindex $rects $rect_index]]
+                incr rect_index
+            } \
+            $::odb::dbWireDecoder_ITERM {
+                lappend operations [list iterm [$decoder getITerm]]
+            } \
+            $::odb::dbWireDecoder_BTERM {
+                lappend operations [list bterm [$decoder getBTerm]]
+            } \
+            $::odb::dbWireDecoder_RULE {
+                error "net [$net getName]: rule without a path"
+            }
+        set opcode [$decoder next]
+    }
+
+    set encoder $::wire_encoder
+    array set junctions {}
+    $encoder begin $wire
+    foreach operation $operations {
+        switch -- [lindex $operation 0] {
+            path {
+                lassign $operation - layer rule
+                if {$rule eq ""} { $encoder newPath $layer $wire_type } else { $encoder newPath $layer $wire_type $rule }
+            }
+            junction {
+                lassign $operation - junction rule
+                if {$rule eq ""} {
+                    $encoder newPath $junctions($junction) $wire_type
+                } else {
+                    $encoder newPath $junctions($junction) $wire_type $rule
+                }
+            }
+            short {
+                lassign $operation - junction layer
+                $encoder newPathShort $junctions($junction) $layer $wire_type
+            }
+            vwire {
+                lassign $operation - junction layer
+                $encoder newPathVirtualWire $junctions($junction) $layer $wire_type
+            }
+            point {
+                lassign $operation - old point
+                set junctions($old) [$encoder addPoint {*}$point]
+            }
+            via {
+                lassign $operation - old via
+                set junctions($old) [$encoder addVia $via]
+            }
+            tech_via {
+                lassign $operation - old via
+                set junctions($old) [$encoder addTechVia $via]
+            }
+            rect { $encoder addRect {*}[lindex $operation 1] }
+            iterm { $encoder addITerm [lindex $operation 1] }
+            bterm { $encoder addBTerm [lindex $operation 1] }
+        }
+    }
+    $encoder end
+}
+
+proc routed_nets_except {excluded} {
+    set skip [dict create]
+    foreach net $excluded { dict set skip [$net getName] 1 }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[dict exists $skip [$net getName]]} continue
+        lappend nets $net
+    }
+    return $nets
+}
