@@ -48,7 +48,8 @@ KEY_route := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/detail_route.tcl)-$(KEY_gro
 KEY_final := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_route)
 KEY_prepare := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure_prepare.tcl $(FLOW_DIR)/eco_procs.tcl)-$(KEY_final)
 KEY_closure := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_prepare)
-KEY_trunk := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/trunk_final.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_closure)
+KEY_trunk_layers := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_route.tcl)-$(KEY_closure)
+KEY_trunk := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_cleanup.tcl $(FLOW_DIR)/trunk_final.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_trunk_layers)
 KEY_picture := $(call content,$(FLOW_DIR)/picture.py)-$(KEY_place)
 
 $(KEYS)/%.key: FORCE
@@ -130,9 +131,11 @@ $(BUILD_DIR)/10_final.odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
 
 # Clock trunks moved onto Metal4 and Metal5, each routing pass in a process
 # of its own; the final database, netlist, DEF and SPEF
-$(FINAL).odb: $(KEYS)/trunk.key | $(BUILD_DIR)/10_final.odb
-	$(call run,TRUNK_PASS=layers TRUNK_FROM=$(BUILD_DIR)/10_final.odb TRUNK_TO=$(BUILD_DIR)/11_trunk_layers.odb $(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_layers)
-	$(call run,TRUNK_PASS=cleanup TRUNK_FROM=$(BUILD_DIR)/11_trunk_layers.odb TRUNK_TO=$(BUILD_DIR)/11_trunk.odb $(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_cleanup)
+$(BUILD_DIR)/11_trunk_layers.odb: $(KEYS)/trunk_layers.key | $(BUILD_DIR)/10_final.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_layers)
+
+$(FINAL).odb: $(KEYS)/trunk.key | $(BUILD_DIR)/11_trunk_layers.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_cleanup.tcl,11_trunk_cleanup)
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_final.tcl,11_final)
 
 $(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/gds.py
