@@ -26,7 +26,7 @@ export TMPDIR := /tmp
 
 KEYS := $(BUILD_DIR)/keys
 # The final database, netlist, DEF, SPEF and GDS
-FINAL_STAGE := 11_final
+FINAL_STAGE := 10_final
 FINAL := $(BUILD_DIR)/$(FINAL_STAGE)
 LOGS := $(BUILD_DIR)/logs
 
@@ -56,7 +56,7 @@ $(KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
 	@if [ "$$(cat $@ 2>/dev/null)" != "$(KEY_$*)" ]; then echo "$(KEY_$*)" > $@; fi
 
-.PHONY: FORCE synth floorplan scan pdn place cts groute route eco closure trunk final picture ci-flow check-floorplan check-floorplan-selftest clean
+.PHONY: FORCE synth floorplan scan pdn place cts groute route eco closure trunk-trial final picture ci-flow check-floorplan check-floorplan-selftest clean
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -69,7 +69,7 @@ groute: $(BUILD_DIR)/7_groute.odb
 route: $(BUILD_DIR)/8_route.odb
 eco: $(BUILD_DIR)/9_final.odb
 closure: $(BUILD_DIR)/10_final.odb
-trunk: $(FINAL).odb
+trunk-trial: $(BUILD_DIR)/11_final.odb
 final: $(FINAL).gds $(BUILD_DIR)/reports/final.png $(BUILD_DIR)/pictures/final.done
 
 $(BUILD_DIR)/1_synth.v: $(KEYS)/synth.key
@@ -121,20 +121,21 @@ $(BUILD_DIR)/9_final.odb: $(KEYS)/final.key | $(BUILD_DIR)/8_route.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/eco.tcl,9_eco)
 
 # Closure round: clock tree fixes on the extraction, then repair on the
-# extraction, long-wire buffers and a full reroute (database, netlist, DEF
-# and SPEF as 10_final)
+# extraction, long-wire buffers and a full reroute; the final database,
+# netlist, DEF and SPEF
 $(BUILD_DIR)/10_prepared.odb: $(KEYS)/prepare.key | $(BUILD_DIR)/9_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure_prepare.tcl,10_prepare)
 
 $(BUILD_DIR)/10_final.odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure.tcl,10_closure)
 
-# Clock trunks moved onto Metal4 and Metal5, each routing pass in a process
-# of its own; the final database, netlist, DEF and SPEF
+# Trial, not part of the final database yet: clock trunks moved onto
+# Metal4 and Metal5, each routing pass in a process of its own
+# (runs/2026-12-25-closure-pass6.rst)
 $(BUILD_DIR)/11_trunk_layers.odb: $(KEYS)/trunk_layers.key | $(BUILD_DIR)/10_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_layers)
 
-$(FINAL).odb: $(KEYS)/trunk.key | $(BUILD_DIR)/11_trunk_layers.odb
+$(BUILD_DIR)/11_final.odb: $(KEYS)/trunk.key | $(BUILD_DIR)/11_trunk_layers.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_cleanup.tcl,11_trunk_cleanup)
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_final.tcl,11_final)
 

@@ -20,7 +20,6 @@ proc router_markers {report} {
 foreach net $trunks { set_wire_type $net FIXED }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
 detailed_route -no_pin_access -droute_end_iter 64 -verbose 1 -output_drc $reports/trunk_cleanup_drc.rpt
-foreach net $trunks { set_wire_type $net ROUTED }
 set markers [router_markers $reports/trunk_cleanup_drc.rpt]
 if {$markers} { error "$markers router violations after the trunk cleanup pass" }
 puts "trunk cleanup pass: [expr {[clock seconds] - $start}] s"
@@ -29,6 +28,8 @@ puts "trunk cleanup pass: [expr {[clock seconds] - $start}] s"
 # Neighbours moved by the cleanup can take long wires onto a gate (on the
 # sixth pass, one net at 209.6 against 200 on Metal4). Diodes go in with the
 # fill taken out, in this session, which still holds the router's design.
+# The trunks stay FIXED until the antenna passes are done: marked ROUTED
+# before them, they lost their wires in the antenna pass's routing.
 apply_padding
 remove_fillers
 set remaining [routed_antenna_passes trunk "the cleanup pass stopped in its antenna passes"]
@@ -37,6 +38,7 @@ foreach report [glob -nocomplain $reports/trunk*_antenna_drc.rpt] {
     set markers [router_markers $report]
     if {$markers} { error "$markers router violations in [file tail $report]" }
 }
+foreach net $trunks { set_wire_type $net ROUTED }
 if {![$block designIsRouted 1]} { error "unrouted nets after the trunk passes" }
 
 filler_placement $fill_cells
