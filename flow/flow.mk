@@ -26,7 +26,7 @@ export TMPDIR := /tmp
 
 KEYS := $(BUILD_DIR)/keys
 # The final database, netlist, DEF, SPEF and GDS
-FINAL_STAGE := 10_final
+FINAL_STAGE := 10_named
 FINAL := $(BUILD_DIR)/$(FINAL_STAGE)
 LOGS := $(BUILD_DIR)/logs
 
@@ -48,6 +48,7 @@ KEY_route := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/detail_route.tcl)-$(KEY_gro
 KEY_final := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_route)
 KEY_prepare := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure_prepare.tcl $(FLOW_DIR)/eco_procs.tcl)-$(KEY_final)
 KEY_closure := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_prepare)
+KEY_names := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/final_names.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_closure)
 KEY_trunk_layers := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_route.tcl)-$(KEY_closure)
 KEY_trunk := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_cleanup.tcl $(FLOW_DIR)/trunk_final.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_trunk_layers)
 KEY_picture := $(call content,$(FLOW_DIR)/picture.py)-$(KEY_place)
@@ -68,7 +69,7 @@ cts: $(BUILD_DIR)/6_cts.odb
 groute: $(BUILD_DIR)/7_groute.odb
 route: $(BUILD_DIR)/8_route.odb
 eco: $(BUILD_DIR)/9_final.odb
-closure: $(BUILD_DIR)/10_final.odb
+closure: $(FINAL).odb
 trunk-trial: $(BUILD_DIR)/11_final.odb
 final: $(FINAL).gds $(BUILD_DIR)/reports/final.png $(BUILD_DIR)/pictures/final.done
 
@@ -121,13 +122,17 @@ $(BUILD_DIR)/9_final.odb: $(KEYS)/final.key | $(BUILD_DIR)/8_route.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/eco.tcl,9_eco)
 
 # Closure round: clock tree fixes on the extraction, then repair on the
-# extraction, long-wire buffers and a full reroute; the final database,
-# netlist, DEF and SPEF
+# extraction, long-wire buffers and a full reroute
 $(BUILD_DIR)/10_prepared.odb: $(KEYS)/prepare.key | $(BUILD_DIR)/9_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure_prepare.tcl,10_prepare)
 
 $(BUILD_DIR)/10_final.odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure.tcl,10_closure)
+
+# Final names (nets that share an instance's name) and the final database,
+# netlist, DEF and SPEF
+$(FINAL).odb: $(KEYS)/names.key | $(BUILD_DIR)/10_final.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/final_names.tcl,10_names)
 
 # Trial, not part of the final database yet: clock trunks moved onto
 # Metal4 and Metal5, each routing pass in a process of its own
