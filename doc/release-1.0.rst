@@ -34,38 +34,38 @@ insertion delay, supply and feed points, keep-outs and test access.
 Figures
 -------
 
-The figures come from signoff-9, the ``signoff run --record`` of ``make
-signoff`` at commit 081c8fc (fifth closure pass, in ``runs/``), and from the
+The figures come from signoff-11, the ``signoff run --record`` of ``make
+signoff`` at commit d797bfa (sixth closure pass, in ``runs/``), and from the
 project's checks in the same run. That run took the final database of the
 fourth pass (``make signoff`` in one piece in a clean clone at commit
-ad8b9b6, 12 threads) through the closure round in the same build folder.
-signoff-9 ends SIGNOFF OPEN with 28 checks passed and setup open.
-The release run on that database, signoff-10 (``signoff run --release`` at
-commit eba7655), ends SIGNOFF FAIL on the open setup miss alone: 29 checks
-pass, the record among them (17 of 17 figures agree with signoff-9).
+ad8b9b6, 12 threads) through the closure round with long-wire buffers in the
+same build folder. signoff-11 ends SIGNOFF OPEN with 28 checks passed and
+setup open. The last release run, signoff-10 (``signoff run --release`` at
+commit eba7655, on the fifth pass's database), ended SIGNOFF FAIL on its
+open setup miss alone. No release run has been made on the present
+database.
 
 ================================  ==========================================
 Figure                            Value
 ================================  ==========================================
-Setup, func, slow / typ / fast    -0.117 / +1.697 / +2.499 ns
-Setup, shift, slow / typ / fast   +5.054 / +6.396 / +7.133 ns
-Hold, func, slow / typ / fast     +0.121 / +0.069 / +0.018 ns
-Hold, shift, slow / typ / fast    +0.121 / +0.069 / +0.018 ns
-Clock insertion delay (clk)       2.689 ns max, 2.165 ns mean at slow
-Clock skew (clk)                  0.877 ns (make clock-tree), 0.655 ns (sign-off)
+Setup, func, slow / typ / fast    -0.030 / +1.719 / +2.512 ns
+Setup, shift, slow / typ / fast   +5.034 / +6.383 / +7.122 ns
+Hold, func, slow / typ / fast     +0.119 / +0.069 / +0.026 ns
+Hold, shift, slow / typ / fast    +0.119 / +0.069 / +0.026 ns
+Clock insertion delay (clk)       2.688 ns max, 2.166 ns mean at slow
+Clock skew (clk)                  0.879 ns (make clock-tree), 0.653 ns (sign-off)
 Static IR drop                    0.18% (2.21 mV), 90.6 mW
 DRC, LVS, router                  0 markers, clean, 0 violations
 Slew, capacitance, fanout, ports  within every limit, every port buffered
 Antenna                           no net over the ratio
-Cells                             91,936 synthesized, 96,791 placed, 1.653 mm²
+Cells                             91,936 synthesized, 96,913 placed, 1.655 mm²
 Die, core                         2401.44 x 1500.66 um, 2374.56 x 1485.54 um
-Bench, coverage, mutants          12 runs, 100%, 29 of 30 (signoff-9)
+Bench, coverage, mutants          12 runs, 100%, 29 of 30 (signoff-11)
 ================================  ==========================================
 
-The database comes from the RTL of commit 637230b. A later RTL change
-(commit 313da75, the moments unit's operand pick copies) has passed bench,
-coverage and mutants but has not been through the flow, gate simulation or
-the equivalence checks.
+The database comes from the RTL of commit 637230b, which is the RTL of the
+repository (commit 7a98cd9 took out a later change that had not been
+through layout).
 
 Open items
 ----------
@@ -73,14 +73,14 @@ Open items
 Each item stands in ``signoff/pending`` with its figure, cause and the
 attempts made on it.
 
-* Setup at slow, -0.117 ns on 62 endpoints (2.799 ns in all), all inside
-  the label table: the decode of ``u_labeler.dec_loser`` into the
-  ``seeded`` flags (17 of the 20 worst), the equivalence read data into
-  ``translate_root``, the pass lookup into the equivalence write data and
-  ``scan_label`` into ``close_label``.
-* 2,265 clock trunk segments off Metal4 and Metal5 beyond pin access; the
-  detailed router takes no layer range per net.
-* The view check at fast: ``scan_out[2]`` of each instance has 0.420 ns of
-  hold against the models' clock tree spread of 0.458 ns (slow passes).
+* Setup at slow, -0.030 ns on 5 endpoints (0.067 ns in all), all from
+  ``scan_label[0]`` into ``close_label`` in the label table. The path had
+  0.12 ns to spare on the extraction before the closure round's reroute and
+  lost 0.15 ns in it.
+* 2,233 clock trunk segments off Metal4 and Metal5 beyond pin access. The
+  trunk layer passes (``make trunk-trial``) took the count to 11, all on
+  TopMetal1, but are not yet part of the final database.
 * Three mutants survive, one proved equivalent outside sign-off.
-* Not run: the kit's extra DRC and density rules.
+* Not run: the kit's extra DRC and density rules, a release run on this
+  database, and ``make signoff`` from a clean checkout with the closure
+  round.

@@ -67,6 +67,10 @@ closure-3   final     -0.118      -2.804      +0.018     0          0      1.653
 signoff-9   final     -0.117      -2.799      +0.018     0          0      1.653       make signoff --record, OPEN
 signoff-10  final     -0.117      -2.799      +0.018     0          0      1.653       release run, FAIL on slack
 place-9     place     +0.094      0.000       -0.670     0.0997     n/a    1.524       pick copies kept, 3 threads
+closure-4   final     -0.030      -0.068      +0.026     0          0      n/a         long-wire buffers, reroute
+trunk-1     final     -0.039      -0.100      +0.022     0          0      n/a         trunk passes (trial), 1 antenna
+trunk-2     final     n/a         n/a         n/a        0          n/a    n/a         stopped: 40 trunks lost wires
+signoff-11  final     -0.030      -0.067      +0.026     0          0      1.655       make signoff --record, OPEN
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -109,6 +113,16 @@ model checks, bench 16 of 16, coverage, mutants (survivors 108 and 110), the
 placement at 12 threads, which repeated place-9 exactly (+0.094 ns, 91,246
 instances), the floorplan check (165 passed) and its self test (4 of 4), and
 ``signoff run --early``.
+
+closure-4 to signoff-11 are the sixth closure pass
+(``2026-12-25-closure-pass6.rst``): the closure round with long-wire
+buffers on the fourth pass's ``9_final``, in the fifth pass's clone and
+build folder at 12 threads, with the RTL of commit 637230b again (commit
+7a98cd9). trunk-1 and trunk-2 are the trunk layer passes of ``make
+trunk-trial`` on closure-4's database, which is not part of the final
+database. signoff-11 is ``make signoff`` at commit d797bfa on the final
+naming stage's database (the nets of closure-4 renamed, no cell or wire
+changed).
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
