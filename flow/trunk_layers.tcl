@@ -204,3 +204,29 @@ proc routed_nets_except {excluded} {
     }
     return $nets
 }
+
+# Guides above a layer, held back from a routing pass and written again
+# after it: a list of {net layer via_layer box congested jumper to_term}
+proc hold_guides_above {nets top_layer_name} {
+    set tech [ord::get_db_tech]
+    set top [[$tech findLayer $top_layer_name] getRoutingLevel]
+    set held {}
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] <= $top} continue
+            lappend held [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+            odb::dbGuide_destroy $guide
+        }
+    }
+    return $held
+}
+
+proc restore_guides {held} {
+    foreach entry $held {
+        lassign $entry net layer via_layer box congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+    }
+}
