@@ -206,17 +206,29 @@ proc routed_nets_except {excluded} {
 }
 
 # Guides above a layer, held back from a routing pass and written again
-# after it: a list of {net layer via_layer box congested jumper to_term}
+# after it. The router also wants each net's guides connected (DRT-0218 on
+# 28 nets when they were only taken away), so each held guide leaves a
+# stand-in of the same box for the pass, on the top layer or its own if
+# lower, without a via upward. A guide counts as above the top layer when
+# its layer or the layer that its via reaches lies above it. Returns a list of
+# {net layer via_layer box congested jumper to_term stand_in}.
 proc hold_guides_above {nets top_layer_name} {
     set tech [ord::get_db_tech]
-    set top [[$tech findLayer $top_layer_name] getRoutingLevel]
+    set top_layer [$tech findLayer $top_layer_name]
+    set top [$top_layer getRoutingLevel]
     set held {}
     foreach net $nets {
         foreach guide [$net getGuides] {
-            if {[[$guide getLayer] getRoutingLevel] <= $top} continue
-            lappend held [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+            set level [[$guide getLayer] getRoutingLevel]
+            set via_level [expr {[$guide getViaLayer] eq "NULL" ? 0 : [[$guide getViaLayer] getRoutingLevel]}]
+            if {$level <= $top && $via_level <= $top} continue
+            set stand_in_layer [expr {$level <= $top ? [$guide getLayer] : $top_layer}]
+            set box [$guide getBox]
+            set entry [list $net [$guide getLayer] [$guide getViaLayer] $box \
                 [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
             odb::dbGuide_destroy $guide
+            lappend entry [odb::dbGuide_create $net $stand_in_layer $stand_in_layer $box 0]
+            lappend held $entry
         }
     }
     return $held
@@ -224,7 +236,8 @@ proc hold_guides_above {nets top_layer_name} {
 
 proc restore_guides {held} {
     foreach entry $held {
-        lassign $entry net layer via_layer box congested jumper to_term
+        lassign $entry net layer via_layer box congested jumper to_term stand_in
+        odb::dbGuide_destroy $stand_in
         set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
         $guide setIsJumper $jumper
         $guide setIsConnectedToTerm $to_term
