@@ -26,7 +26,7 @@ export TMPDIR := /tmp
 
 KEYS := $(BUILD_DIR)/keys
 # The final database, netlist, DEF, SPEF and GDS
-FINAL_STAGE := 10_named
+FINAL_STAGE := 12_final
 FINAL := $(BUILD_DIR)/$(FINAL_STAGE)
 LOGS := $(BUILD_DIR)/logs
 
@@ -48,16 +48,17 @@ KEY_route := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/detail_route.tcl)-$(KEY_gro
 KEY_final := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_route)
 KEY_prepare := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure_prepare.tcl $(FLOW_DIR)/eco_procs.tcl)-$(KEY_final)
 KEY_closure := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_prepare)
-KEY_names := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/final_names.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_closure)
 KEY_trunk_layers := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_route.tcl)-$(KEY_closure)
-KEY_trunk := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_cleanup.tcl $(FLOW_DIR)/trunk_final.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_trunk_layers)
+KEY_trunk := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_cleanup.tcl $(FLOW_DIR)/eco_procs.tcl)-$(KEY_trunk_layers)
+KEY_eco_setup := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_trunk)
+KEY_names := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/final_names.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_eco_setup)
 KEY_picture := $(call content,$(FLOW_DIR)/picture.py)-$(KEY_place)
 
 $(KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
 	@if [ "$$(cat $@ 2>/dev/null)" != "$(KEY_$*)" ]; then echo "$(KEY_$*)" > $@; fi
 
-.PHONY: FORCE synth floorplan scan pdn place cts groute route eco closure trunk-trial final picture ci-flow check-floorplan check-floorplan-selftest clean
+.PHONY: FORCE synth floorplan scan pdn place cts groute route eco closure trunk eco-setup final picture ci-flow check-floorplan check-floorplan-selftest clean
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -69,8 +70,9 @@ cts: $(BUILD_DIR)/6_cts.odb
 groute: $(BUILD_DIR)/7_groute.odb
 route: $(BUILD_DIR)/8_route.odb
 eco: $(BUILD_DIR)/9_final.odb
-closure: $(FINAL).odb
-trunk-trial: $(BUILD_DIR)/11_final.odb
+closure: $(BUILD_DIR)/10_final.odb
+trunk: $(BUILD_DIR)/11_trunk.odb
+eco-setup: $(BUILD_DIR)/12_eco.odb
 final: $(FINAL).gds $(BUILD_DIR)/reports/final.png $(BUILD_DIR)/pictures/final.done
 
 $(BUILD_DIR)/1_synth.v: $(KEYS)/synth.key
@@ -129,20 +131,23 @@ $(BUILD_DIR)/10_prepared.odb: $(KEYS)/prepare.key | $(BUILD_DIR)/9_final.odb
 $(BUILD_DIR)/10_final.odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure.tcl,10_closure)
 
-# Final names (nets that share an instance's name) and the final database,
-# netlist, DEF and SPEF
-$(FINAL).odb: $(KEYS)/names.key | $(BUILD_DIR)/10_final.odb
-	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/final_names.tcl,10_names)
-
-# Trial, not part of the final database yet: clock trunks moved onto
-# Metal4 and Metal5, each routing pass in a process of its own
-# (runs/2026-12-25-closure-pass6.rst)
+# Clock trunks moved onto Metal4 and Metal5, each routing pass in a process
+# of its own
 $(BUILD_DIR)/11_trunk_layers.odb: $(KEYS)/trunk_layers.key | $(BUILD_DIR)/10_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_layers)
 
-$(BUILD_DIR)/11_final.odb: $(KEYS)/trunk.key | $(BUILD_DIR)/11_trunk_layers.odb
+$(BUILD_DIR)/11_trunk.odb: $(KEYS)/trunk.key | $(BUILD_DIR)/11_trunk_layers.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_cleanup.tcl,11_trunk_cleanup)
-	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_final.tcl,11_final)
+
+# Setup ECO: sizing on the extraction and incremental routing of the
+# changed nets, each routing attempt in a process of its own
+$(BUILD_DIR)/12_eco.odb: $(KEYS)/eco_setup.key | $(BUILD_DIR)/11_trunk.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/eco_setup.tcl,12_eco)
+
+# Final names (nets that share an instance's name) and the final database,
+# netlist, DEF and SPEF
+$(FINAL).odb: $(KEYS)/names.key | $(BUILD_DIR)/12_eco.odb
+	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/final_names.tcl,12_final)
 
 $(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/gds.py
 	$(call run,GDS_STAGE=$(FINAL_STAGE) $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py,$(FINAL_STAGE)_gds)

@@ -4,7 +4,7 @@ foreach {name value} {FLOW_DIR flow BUILD_DIR build/kdet DESIGN_TOP kdet THREADS
 }
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/views/wire_shapes.tcl
-set odb_path [expr {[info exists ::env(ACCEPT_ODB)] ? $::env(ACCEPT_ODB) : "$build/10_named.odb"}]
+set odb_path [expr {[info exists ::env(ACCEPT_ODB)] ? $::env(ACCEPT_ODB) : "$build/12_final.odb"}]
 set shown 10
 
 set missing {}

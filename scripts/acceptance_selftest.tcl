@@ -3,7 +3,7 @@ foreach {name value} {FLOW_DIR flow BUILD_DIR build/kdet DESIGN_TOP kdet THREADS
     if {![info exists ::env($name)]} { set ::env($name) $value }
 }
 source $::env(FLOW_DIR)/setup.tcl
-set source_odb [expr {[info exists ::env(ACCEPT_ODB)] ? $::env(ACCEPT_ODB) : "$build/10_named.odb"}]
+set source_odb [expr {[info exists ::env(ACCEPT_ODB)] ? $::env(ACCEPT_ODB) : "$build/12_final.odb"}]
 set openroad_binary [info nameofexecutable]
 set padded [padding_masters $cell_lib(slow)]
 

@@ -1,5 +1,5 @@
 # Insertion delay and skew of the built clock tree at the slow corner
-# Reads CLOCK_DB (default build/kdet/10_named.odb) with CLOCK_SPEF when given,
+# Reads CLOCK_DB (default build/kdet/12_final.odb) with CLOCK_SPEF when given,
 # and fails when a sink of clk is later than the specification's 2.7 ns.
 # CLOCK_SELFTEST=1 first adds a chain of buffers in front of one register
 # and expects the check to fail.
@@ -12,7 +12,7 @@ if {![info exists ::env(FLOW_SDC)]} { set ::env(FLOW_SDC) constraints/kdet_func.
 source $flow_dir/setup.tcl
 
 set insertion_limit 2.7
-set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/10_named.odb"}]
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/12_final.odb"}]
 set selftest [expr {[info exists ::env(CLOCK_SELFTEST)] && $::env(CLOCK_SELFTEST)}]
 if {![file exists $database]} {
     puts "CLOCK TREE FAIL: no database $database"

@@ -4,7 +4,7 @@ foreach {name value} {FLOW_DIR flow BUILD_DIR build/analysis DESIGN_TOP kdet THR
 }
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/views/wire_shapes.tcl
-set odb_path [expr {[info exists ::env(METAL5_ODB)] ? $::env(METAL5_ODB) : "$build/10_named.odb"}]
+set odb_path [expr {[info exists ::env(METAL5_ODB)] ? $::env(METAL5_ODB) : "$build/12_final.odb"}]
 set report_path [expr {[info exists ::env(METAL5_REPORT)] ? $::env(METAL5_REPORT) : "$reports/metal5_usage.txt"}]
 set shown 10
 

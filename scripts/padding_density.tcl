@@ -3,7 +3,7 @@ foreach {name value} {FLOW_DIR flow BUILD_DIR build/analysis DESIGN_TOP kdet THR
     if {![info exists ::env($name)]} { set ::env($name) $value }
 }
 source $::env(FLOW_DIR)/setup.tcl
-set odb_path [expr {[info exists ::env(DENSITY_ODB)] ? $::env(DENSITY_ODB) : "$build/10_named.odb"}]
+set odb_path [expr {[info exists ::env(DENSITY_ODB)] ? $::env(DENSITY_ODB) : "$build/12_final.odb"}]
 set groute_path [expr {[info exists ::env(DENSITY_GROUTE_ODB)] ? $::env(DENSITY_GROUTE_ODB) : "$build/7_groute.odb"}]
 set spef_path [expr {[info exists ::env(DENSITY_SPEF)] ? $::env(DENSITY_SPEF) : "[file rootname $odb_path].spef"}]
 set report_path [expr {[info exists ::env(DENSITY_REPORT)] ? $::env(DENSITY_REPORT) : "$reports/padding_density.txt"}]

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/kdet/1_synth.v"
-odb = "build/kdet/10_named.odb"
-gds = "build/kdet/10_named.gds"
+odb = "build/kdet/12_final.odb"
+gds = "build/kdet/12_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,55 @@
+# Setup ECO, routing: the unrouted nets of 12_eco_placed.odb, then antenna
+# passes, fill, and the ECO's database 12_eco.odb
+# Started by flow/eco_setup.tcl, once for each attempt. The router keeps
+# every other wire; the clock trunks are FIXED in the database it reads and
+# go back to ROUTED only once its last routing is done.
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/settings_route.tcl
+source $::env(FLOW_DIR)/eco_procs.tcl
+source $::env(FLOW_DIR)/trunk_layers.tcl
+set antenna_passes 3
+
+proc router_markers {report} {
+    set handle [open $report]
+    set markers [regexp -all -line -nocase {^\s*violation type} [read $handle]]
+    close $handle
+    return $markers
+}
+
+foreach report [glob -nocomplain $reports/eco_setup*_antenna*] { file delete $report }
+read_db $build/12_eco_placed.odb
+set block [ord::get_db_block]
+set start [clock seconds]
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+        if {![llength [$net getGuides]]} { error "unrouted net [$net getName] has no guides" }
+    }
+}
+puts "setup ECO routing: $unrouted nets to route"
+
+apply_padding
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_route_drc.rpt
+set markers [router_markers $reports/eco_route_drc.rpt]
+if {$markers} { error "$markers router violations after the setup ECO's routing" }
+puts "setup ECO routing: [expr {[clock seconds] - $start}] s"
+write_db $build/12_eco_routed.odb
+
+remove_fillers
+set remaining [routed_antenna_passes eco_setup "the routed database is 12_eco_routed.odb"]
+if {$remaining} { error "$remaining antenna nets after the setup ECO" }
+foreach report [glob -nocomplain $reports/eco_setup*_antenna_drc.rpt] {
+    set markers [router_markers $report]
+    if {$markers} { error "$markers router violations in [file tail $report]" }
+}
+foreach net [trunk_nets {clk reg_clk}] { set_wire_type $net ROUTED }
+if {![$block designIsRouted 1]} { error "unrouted nets after the setup ECO" }
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+puts "setup ECO routing and antennas: [expr {[clock seconds] - $start}] s"
+write_db $build/12_eco.odb

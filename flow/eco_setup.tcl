@@ -1,0 +1,157 @@
+# Setup ECO on the routed database: sizing on the extraction, then
+# incremental routing of the changed nets only
+# The closure round sizes to a margin and then routes the whole design again,
+# and that reroute cost the worst class 0.15 ns on the sixth pass
+# (runs/2026-12-25-closure-pass6.rst). This stage keeps every wire that it
+# does not need to move: it sizes and swaps pins on the extraction of the
+# trunk stage's database, repairs hold, legalizes the changed cells with the
+# others locked, and unroutes only the nets of the changed cells and of the
+# cells beside them. The routing runs in an openroad process of its own
+# (flow/eco_route.tcl). Where that router stops on a pin without an access
+# point (DRT-1231) or on a net that it can no longer connect (DRT-0206), the
+# pin's or net's wires are destroyed as well and the routing runs again,
+# a bounded number of times (runs/2026-12-24-eco-access.rst gives the cause).
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/settings_route.tcl
+source $::env(FLOW_DIR)/eco_procs.tcl
+source $::env(FLOW_DIR)/trunk_layers.tcl
+
+# Sizing and pin swaps only, as in eco.tcl (which gives the reason). The
+# margin covers the difference between the flow's extraction and sign-off's
+# (under 5 ps on the sixth pass) and the new wires of the changed nets.
+set eco_setup_margin 0.10
+set eco_setup_moves "sizeup,swap"
+# Nets of cells within this distance of a changed cell are routed again too,
+# so that their pins get access points
+set eco_neighbour_distance 3.0
+set eco_route_attempts 4
+
+open_stage $build/11_trunk.odb 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+apply_padding
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
+read_extraction $build/11_trunk.odb $build/11_trunk.spef
+report_stage_timing trunk
+round_misses trunk
+
+# Repair
+set before [cell_states]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_slack_margin -skip_buffer_removal
+legalize_changed $before
+set changed [changed_cells $before]
+puts "setup ECO: [llength $changed] cells new, resized or moved"
+report_stage_timing eco_sized
+
+# Nets to route again: those of the changed cells and their neighbours
+proc eco_nets {changed distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {int($distance * $dbu)}]
+    set boxes {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set cells [dict create]
+    foreach inst $changed { dict set cells [$inst getName] $inst }
+    # Neighbours by row, from a coarse bin map of the cells
+    set bin [expr {20 * $dbu}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+        set box [$inst getBBox]
+        dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+    }
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $bins $bx,$by]} continue
+                foreach inst [dict get $bins $bx,$by] {
+                    set box [$inst getBBox]
+                    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                    dict set cells [$inst getName] $inst
+                }
+            }
+        }
+    }
+    set nets [dict create]
+    dict for {name inst} $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+set trunks [trunk_nets {clk reg_clk}]
+set trunk_names [dict create]
+foreach net $trunks { dict set trunk_names [$net getName] 1 }
+set unrouted 0
+set kept_trunks 0
+foreach net [eco_nets $changed $eco_neighbour_distance] {
+    # Trunks keep their wires: they stay on Metal4 and Metal5.
+    if {[dict exists $trunk_names [$net getName]]} { incr kept_trunks; continue }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+global_route -end_incremental
+puts "setup ECO: $unrouted nets unrouted, $kept_trunks trunk nets kept"
+
+# The trunks stay in place through the routing and its antenna passes.
+foreach net $trunks { set_wire_type $net FIXED }
+global_connect
+write_db $build/12_eco_placed.odb
+
+# Routing attempts, each in a process of its own
+proc stopped_nets {log} {
+    set block [ord::get_db_block]
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $term]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+    }
+    foreach {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set nets $name $net }
+    }
+    return [dict values $nets]
+}
+
+set routed 0
+for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    set log $build/logs/12_eco_route_$attempt.log
+    set start [clock seconds]
+    if {![catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/eco_route.tcl >& $log}]} {
+        puts "setup ECO routing attempt $attempt: done in [expr {[clock seconds] - $start}] s"
+        set routed 1
+        break
+    }
+    set nets [stopped_nets $log]
+    puts "setup ECO routing attempt $attempt: stopped after [expr {[clock seconds] - $start}] s on [llength $nets] nets: [lmap net $nets { $net getName }]"
+    if {![llength $nets]} {
+        exec tail -25 $log >@ stdout
+        error "setup ECO routing stopped without a pin or net to unroute (log $log)"
+    }
+    foreach net $nets {
+        if {[dict exists $trunk_names [$net getName]]} { error "setup ECO routing stopped on trunk net [$net getName]" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    write_db $build/12_eco_placed.odb
+}
+if {!$routed} { error "setup ECO routing did not finish in $eco_route_attempts attempts" }
