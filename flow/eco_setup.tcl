@@ -16,11 +16,16 @@ source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 source $::env(FLOW_DIR)/trunk_layers.tcl
 
-# Sizing and pin swaps only, as in eco.tcl (which gives the reason). The
-# margin covers the difference between the flow's extraction and sign-off's
-# (under 5 ps on the sixth pass) and the new wires of the changed nets.
-set eco_setup_margin 0.10
-set eco_setup_moves "sizeup,swap"
+# Sizing only. Pin swaps keep a cell's master and place, and the first
+# version of this stage, which allowed them, left the swapped nets' wires
+# on the old pins (11 cells on the seventh pass) and read 0.040 ns worse on
+# one of them once routed (_28830_, the 0.107 pF net moved onto its slower
+# pin). A new net has no parasitics in this session (eco.tcl), so sizing
+# reads its own effect on the extraction. The margin covers the difference
+# between the flow's extraction and sign-off's (under 5 ps on the sixth
+# pass) and the new wires of the changed nets and their neighbours.
+set eco_setup_margin 0.15
+set eco_setup_moves "sizeup"
 # Nets of cells within this distance of a changed cell are routed again too,
 # so that their pins get access points
 set eco_neighbour_distance 3.0
@@ -35,15 +40,40 @@ read_extraction $build/11_trunk.odb $build/11_trunk.spef
 report_stage_timing trunk
 round_misses trunk
 
+# Pins and their nets, by cell
+proc cell_connections {} {
+    set connections [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set connections [$inst getName] $pins
+    }
+    return $connections
+}
+
 # Repair
 set before [cell_states]
+set connections_before [cell_connections]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_slack_margin -skip_buffer_removal
 legalize_changed $before
 set changed [changed_cells $before]
-puts "setup ECO: [llength $changed] cells new, resized or moved"
+# A cell whose pins changed nets (a new cell's load) is changed as well.
+set changed_names [dict create]
+foreach inst $changed { dict set changed_names [$inst getName] 1 }
+set reconnected 0
+dict for {name pins} [cell_connections] {
+    if {[dict exists $changed_names $name]} continue
+    if {[dict exists $connections_before $name] && [dict get $connections_before $name] eq $pins} continue
+    lappend changed [$block findInst $name]
+    incr reconnected
+}
+puts "setup ECO: [llength $changed] cells new, resized, moved or reconnected ($reconnected reconnected)"
 report_stage_timing eco_sized
 
 # Nets to route again: those of the changed cells and their neighbours
