@@ -3,8 +3,8 @@
 # The closure round sizes to a margin and then routes the whole design again,
 # and that reroute cost the worst class 0.15 ns on the sixth pass
 # (runs/2026-12-25-closure-pass6.rst). This stage keeps every wire that it
-# does not need to move: it sizes and swaps pins on the extraction of the
-# trunk stage's database, repairs hold, legalizes the changed cells with the
+# does not need to move: it sizes on the extraction of the closure round's
+# database, repairs hold, legalizes the changed cells with the
 # others locked, and unroutes only the nets of the changed cells and of the
 # cells beside them. The routing runs in an openroad process of its own
 # (flow/eco_route.tcl). Where that router stops on a pin without an access
@@ -31,14 +31,19 @@ set eco_setup_moves "sizeup"
 set eco_neighbour_distance 3.0
 set eco_route_attempts 4
 
-open_stage $build/11_trunk.odb 1
+# The stage's input: 10_final. The trunk stage's database (11_trunk) is not
+# its input: sign-off's routing check found 106 shorts on it (signoff-12),
+# trunks against the supply straps and against each other, where both were
+# fixed in its cleanup pass and the router's checker passed them.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_final"}]
+open_stage $build/$eco_input.odb 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 apply_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
-read_extraction $build/11_trunk.odb $build/11_trunk.spef
-report_stage_timing trunk
-round_misses trunk
+read_extraction $build/$eco_input.odb $build/12_eco_input.spef
+report_stage_timing eco_input
+round_misses eco_input
 
 # Pins and their nets, by cell
 proc cell_connections {} {
