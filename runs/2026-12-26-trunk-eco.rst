@@ -69,4 +69,72 @@ and sizes to a margin of 0.15 ns.
 Setup ECO, second version (eco-2)
 ---------------------------------
 
-(to be filled in)
+Commit 08105f9, ``make final`` from ``11_trunk`` (logs ``12_eco.log``,
+``12_eco_route_1.log``, ``12_final.log``), 03:02 to 03:47::
+
+    trunk wns -0.040 tns -0.103 hold_wns 0.022
+    Found 30 endpoints with setup violations     (under the 0.15 ns margin)
+    Resized 27 instances: 27 up                  estimate after sizing +0.138 ns
+    Inserted 4 hold buffers                      hold +0.022 to +0.030 ns
+    legalization: 31 cells moved, largest move 46.9 um
+    setup ECO: 35 cells new, resized, moved or reconnected (4 reconnected)
+    setup ECO: 702 nets unrouted, 7 trunk nets kept
+    routing: 766 nets to route; violations 3398, 536, 359, 40, 0; 1159 s
+    antenna: 2 nets, one pass with 2 diodes, 0 left; 2055 s with fill
+    setup ECO routing attempt 1: done in 2063 s
+    nets renamed: 92
+    final: setup 0.144 ns, total 0.000 ns, hold 0.031 ns, antenna nets 0
+
+The incremental routing finished in its first attempt, so the retry on
+``DRT-1231`` or ``DRT-0206`` that the stage holds did not run. The ECO
+round of the first pass stopped on ``DRT-1231`` with 2,032 cells changed
+(``runs/2026-12-24-eco-access.rst``); here 35 cells changed, and the nets of
+every cell within 3 um of them lost their wires and had their pins accessed
+again.
+
+The twenty worst setup endpoints of the final database on the flow's
+extraction (``runs/final-paths.png``, list from ``make final``)::
+
+    1   0.144  u_label_table.scan_label[0]            close_label[1]
+    2   0.158  u_label_table.u_equiv.a_read_data[3]   translate_root[4]
+    6   0.169  u_labeler.prev_write_label[7]           u_label_table.seeded[132]
+    14  0.193  u_labeler.u_prev_line A_DOUT[7]        u_prev_line.a_read_data[7]
+    16  0.199  u_moments.pixel_loser[1]                u_moments.queue_label[0][2]
+    20  0.208  u_label_table.pending_loser[2]          root_map[185][7]
+
+``make acceptance`` on ``12_final`` (run by hand before sign-off)::
+
+    clock trunk segments off Metal4 and Metal5: 0
+    padding violations: 0
+    reserved Metal5 track overlaps: 0
+    acceptance: PASS
+
+Sign-off on the trunk stage's database (signoff-12)
+---------------------------------------------------
+
+``make signoff`` at commit 6d1107e on that ``12_final`` (``--record``,
+started 03:48). Setup, hold and every timing check passed (slack 39 of 39,
+electrical 19 of 19), as did IR, power, equivalence, gate simulation and
+the rest read before it was stopped, but the routing check failed::
+
+    FAIL  routing      4 of 11 items passed
+      rules/Short/Metal4: 193, VDD and clkdelay_106_net at 448.560 1132.947 um, ...
+      rules/Metal_Spacing/Metal4: 172, VDD and clkdelay_24_net at 1959.500 236.040 um, ...
+      rules/Short/Metal3: 1, clkdelay_16_net and clkdelay_17_net at 2130.210 228.472 um
+      rules/Cut_Short/Via4, rules/Short/Metal5: 1 each, clkdelay_221_net and clknet_3_3_1_clk
+      shorts: 106 shorts, VDD to clknet_0_u_input.u_trc_queue.g_entry[0].entry_clk on Metal4, ...
+    FAIL  lvs          12 of 13 items passed
+      shorts: 7 shorts: VDD with VSS with u_classifier.g_lane[1].g_part[1].e_clk, ...
+
+Cause: the layers pass ends after four iterations with 2,559 violations,
+many of them trunks against the Metal4 supply straps and against each
+other. The cleanup pass holds the trunks FIXED so that it cannot move them
+off Metal4 and Metal5, and the router neither reports nor repairs a
+violation between two fixed or special shapes, so it read 0 violations
+while those shorts stayed. The trunk stage therefore left the final
+database again (commit after 6d1107e): the setup ECO takes ``10_final``,
+and ``make trunk-trial`` builds the trunk stage on its own. The next
+attempt is a second layers pass with the trunks routable and the others
+fixed, run until the trunks' own violations are gone, before the cleanup;
+its violations against fixed shapes are read from the router's report by
+net, and the stage fails while any remain.

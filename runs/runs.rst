@@ -71,6 +71,10 @@ closure-4   final     -0.030      -0.068      +0.026     0          0      n/a  
 trunk-1     final     -0.039      -0.100      +0.022     0          0      n/a         trunk passes (trial), 1 antenna
 trunk-2     final     n/a         n/a         n/a        0          n/a    n/a         stopped: 40 trunks lost wires
 signoff-11  final     -0.030      -0.067      +0.026     0          0      1.655       make signoff --record, OPEN
+trunk-3     final     -0.040      -0.103      +0.022     0          0      n/a         trunks on Metal4-5, 0 off them
+eco-1       final     -0.012      -0.019      +0.031     0          0      n/a         sizing and swaps, set aside
+eco-2       final     +0.144      0.000       +0.031     0          0      n/a         sizing only, incremental route
+signoff-12  final     +0.144      0.000       +0.031     0          129    1.655       make signoff --record, FAIL
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -123,6 +127,17 @@ trunk-trial`` on closure-4's database, which is not part of the final
 database. signoff-11 is ``make signoff`` at commit d797bfa on the final
 naming stage's database (the nets of closure-4 renamed, no cell or wire
 changed).
+
+trunk-3, eco-1 and eco-2 are the seventh pass (``2026-12-26-trunk-eco.rst``)
+in the same clone and build folder at 12 threads: the trunk stage on
+closure-4's ``10_final`` (``11_trunk``, commit 8c07ab6), then the setup
+ECO on it (``12_eco``): eco-1 at commit d5fec3d, whose pin swaps left
+wires on old pins, so its database was set aside, and eco-2 at commit
+08105f9, which the naming stage took to ``12_final``. DRC there is the
+router's count. signoff-12 is ``make signoff`` at commit 6d1107e on that
+database: setup and hold passed, but routing, DRC (129 markers, Metal3 and
+Metal4 spacing) and LVS (7 shorts) failed on 106 shorts between trunks and
+the supply straps, and the trunk stage left the final database again.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
