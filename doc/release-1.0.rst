@@ -3,9 +3,10 @@ KDET 1.0 release notes
 
 Release 1.0 hands the ``kdet`` block over for chip integration: one flat
 block in IHP SG13G2 with eight SRAM macros, 120 MHz on ``clk`` and 25 MHz on
-``reg_clk``, on a 2401.44 x 1500.66 um die. The block is not signed off.
-Every miss of the sign-off run is listed below with its figure and cause,
-and stands in ``signoff/pending``.
+``reg_clk``, on a 2401.44 x 1500.66 um die. Its sign-off run ends SIGNOFF
+PASS (signoff-13). The items that stay open in the project's own checks are
+listed below with their figures and causes, and stand in
+``signoff/pending``.
 
 Views
 -----
@@ -34,33 +35,33 @@ insertion delay, supply and feed points, keep-outs and test access.
 Figures
 -------
 
-The figures come from signoff-11, the ``signoff run --record`` of ``make
-signoff`` at commit d797bfa (sixth closure pass, in ``runs/``), and from the
-project's checks in the same run. That run took the final database of the
-fourth pass (``make signoff`` in one piece in a clean clone at commit
-ad8b9b6, 12 threads) through the closure round with long-wire buffers in the
-same build folder. signoff-11 ends SIGNOFF OPEN with 28 checks passed and
-setup open. The last release run, signoff-10 (``signoff run --release`` at
-commit eba7655, on the fifth pass's database), ended SIGNOFF FAIL on its
-open setup miss alone. No release run has been made on the present
-database.
+The figures come from signoff-13, the ``signoff run --record`` of ``make
+signoff`` at commit 87f87c2 (seventh pass, ``runs/2026-12-26-trunk-eco.rst``),
+and from the project's checks in the same run. Its database is the sixth
+pass's closure database (``make signoff`` in one piece in a clean clone at
+commit ad8b9b6 up to the fourth pass's final database, then the closure
+round in the same build folder at 12 threads) with the setup ECO stage,
+which sized 28 cells on the extraction and routed the changed nets and their
+neighbours again. signoff-13 ends SIGNOFF PASS with 29 checks passed. The
+release run on the same database (signoff-14, ``signoff run --release`` at
+the same commit) ends @RELEASE@.
 
 ================================  ==========================================
 Figure                            Value
 ================================  ==========================================
-Setup, func, slow / typ / fast    -0.030 / +1.719 / +2.512 ns
+Setup, func, slow / typ / fast    +0.147 / +1.719 / +2.512 ns
 Setup, shift, slow / typ / fast   +5.034 / +6.383 / +7.122 ns
-Hold, func, slow / typ / fast     +0.119 / +0.069 / +0.026 ns
-Hold, shift, slow / typ / fast    +0.119 / +0.069 / +0.026 ns
-Clock insertion delay (clk)       2.688 ns max, 2.166 ns mean at slow
-Clock skew (clk)                  0.879 ns (make clock-tree), 0.653 ns (sign-off)
+Hold, func, slow / typ / fast     +0.118 / +0.069 / +0.031 ns
+Hold, shift, slow / typ / fast    +0.118 / +0.069 / +0.031 ns
+Clock insertion delay (clk)       @INS@ at slow
+Clock skew (clk)                  @SKEW@ ns (make clock-tree), 0.654 ns (sign-off)
 Static IR drop                    0.18% (2.21 mV), 90.6 mW
 DRC, LVS, router                  0 markers, clean, 0 violations
 Slew, capacitance, fanout, ports  within every limit, every port buffered
 Antenna                           no net over the ratio
-Cells                             91,936 synthesized, 96,913 placed, 1.655 mm²
+Cells                             91,936 synthesized, 96,919 placed, 1.655 mm²
 Die, core                         2401.44 x 1500.66 um, 2374.56 x 1485.54 um
-Bench, coverage, mutants          12 runs, 100%, 29 of 30 (signoff-11)
+Bench, coverage, mutants          12 runs, 100%, 29 of 30 (signoff-13)
 ================================  ==========================================
 
 The database comes from the RTL of commit 637230b, which is the RTL of the
@@ -73,14 +74,13 @@ Open items
 Each item stands in ``signoff/pending`` with its figure, cause and the
 attempts made on it.
 
-* Setup at slow, -0.030 ns on 5 endpoints (0.067 ns in all), all from
-  ``scan_label[0]`` into ``close_label`` in the label table. The path had
-  0.12 ns to spare on the extraction before the closure round's reroute and
-  lost 0.15 ns in it.
-* 2,233 clock trunk segments off Metal4 and Metal5 beyond pin access. The
-  trunk layer passes (``make trunk-trial``) took the count to 11, all on
-  TopMetal1, but are not yet part of the final database.
+* 2,233 clock trunk segments off Metal4 and Metal5 beyond pin access
+  (``make acceptance``). The trunk stage (``make trunk-trial``) took the
+  count to 0, but sign-off found 106 shorts between trunks and the Metal4
+  supply straps on its database (signoff-12), so it is not part of the
+  final database.
 * Three mutants survive, one proved equivalent outside sign-off.
-* Not run: the kit's extra DRC and density rules, a release run on this
-  database, and ``make signoff`` from a clean checkout with the closure
-  round.
+* Not run: the kit's extra DRC and density rules (sign-off leaves them out
+  above 10,000 cells), and ``make signoff`` in one piece from a clean
+  checkout with the closure round and the setup ECO (the whole flow takes
+  about 9 h; the last clean-checkout run, at commit ad8b9b6, preceded both).

@@ -7,7 +7,10 @@ two new stages: the trunk stage, which routes the clock trunks again on
 Metal4 and Metal5 alone (``11_trunk``), and a setup ECO on the routed
 database, which sizes on the extraction and routes only the changed nets
 and their neighbours again (``12_eco``). The naming stage follows and
-writes the final database ``12_final``. Every stage up to ``10_final`` kept
+writes the final database ``12_final``. Sign-off found shorts on the trunk
+stage's database (signoff-12), so the final database of this pass is the
+setup ECO on ``10_final`` (eco-3), and the trunk stage is a trial again.
+Every stage up to ``10_final`` kept
 its key, so only the new stages ran, in the clone and build folder of the
 sixth pass at 12 threads, from commit 8c07ab6 (trunk layers) to the commit
 named with each run below.
@@ -138,3 +141,32 @@ attempt is a second layers pass with the trunks routable and the others
 fixed, run until the trunks' own violations are gone, before the cleanup;
 its violations against fixed shapes are read from the router's report by
 net, and the stage fails while any remain.
+
+Setup ECO on the closure database (eco-3)
+-----------------------------------------
+
+Commit 88d93f4 (the stage as in eco-2, reading ``10_final``), ``make
+final`` from 04:14 to 05:03 (logs ``12_eco.log``, ``12_eco_route_1.log``,
+``12_final.log``)::
+
+    eco_input: setup -0.030 ns, total -0.068 ns, hold 0.026 ns, antenna nets 0
+    Resized 28 instances: 28 up                  estimate after sizing +0.152 ns
+    Inserted 3 hold buffers                      hold +0.026 to +0.031 ns
+    setup ECO: 34 cells new, resized, moved or reconnected (3 reconnected)
+    setup ECO: 698 nets unrouted, 5 trunk nets kept
+    routing: 763 nets to route; violations 3045, 531, 326, 28, 0; 1156 s
+    antenna: 2 nets, one pass, 0 left; 2024 s with fill
+    setup ECO routing attempt 1: done in 2033 s
+    nets renamed: 92
+    final: setup 0.147 ns, total 0.000 ns, hold 0.031 ns, antenna nets 0
+
+The worst endpoints on the flow's extraction (``runs/final-paths.png``)::
+
+    1   0.147  u_label_table.scan_label[1]            close_label[1]
+    2   0.147  u_label_table.u_equiv.a_read_data[3]   translate_root[5]
+    3   0.156  u_label_table.pending_loser[1]         root_map[232][4]
+    7   0.158  u_labeler.prev_write_label[7]           u_label_table.seeded[132]
+    20  0.188  u_label_table.pending_loser[6]         root_map[147][7]
+
+The sizing took the closure round's scan_label class from -0.030 to
++0.147 ns; its own estimate (+0.152 ns) was 5 ps above the routed result.

@@ -74,7 +74,10 @@ signoff-11  final     -0.030      -0.067      +0.026     0          0      1.655
 trunk-3     final     -0.040      -0.103      +0.022     0          0      n/a         trunks on Metal4-5, 0 off them
 eco-1       final     -0.012      -0.019      +0.031     0          0      n/a         sizing and swaps, set aside
 eco-2       final     +0.144      0.000       +0.031     0          0      n/a         sizing only, incremental route
-signoff-12  final     +0.144      0.000       +0.031     0          129    1.655       make signoff --record, FAIL
+signoff-12  final     +0.144      0.000       +0.031     0          131    1.655       make signoff --record, FAIL
+eco-3       final     +0.147      0.000       +0.031     0          0      n/a         setup ECO on closure-4
+signoff-13  final     +0.147      0.000       +0.031     0          0      1.655       make signoff --record, PASS
+signoff-14  final     +0.147      0.000       +0.031     0          0      1.655       release run, @REL@
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -135,9 +138,15 @@ ECO on it (``12_eco``): eco-1 at commit d5fec3d, whose pin swaps left
 wires on old pins, so its database was set aside, and eco-2 at commit
 08105f9, which the naming stage took to ``12_final``. DRC there is the
 router's count. signoff-12 is ``make signoff`` at commit 6d1107e on that
-database: setup and hold passed, but routing, DRC (129 markers, Metal3 and
+database: setup and hold passed, but routing, DRC (131 markers, Metal3 and
 Metal4 spacing) and LVS (7 shorts) failed on 106 shorts between trunks and
 the supply straps, and the trunk stage left the final database again.
+eco-3 is the setup ECO on closure-4's ``10_final`` at commit 88d93f4, and
+its ``12_final`` is the final database. signoff-13 is ``make signoff`` at
+commit 87f87c2 on it (SIGNOFF PASS, 2718 s of sign-off, with
+``SIGNOFF_JOBS=8``), and signoff-14 the release run ``signoff run
+signoff/kdet.toml --release`` on the same database and commit, started
+beside it with ``-j 6`` and its own output folder.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
