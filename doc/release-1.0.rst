@@ -44,7 +44,7 @@ round in the same build folder at 12 threads) with the setup ECO stage,
 which sized 28 cells on the extraction and routed the changed nets and their
 neighbours again. signoff-13 ends SIGNOFF PASS with 29 checks passed. The
 release run on the same database (signoff-14, ``signoff run --release`` at
-the same commit) ends @RELEASE@.
+the same commit) ends SIGNOFF PASS with 30 checks passed.
 
 ================================  ==========================================
 Figure                            Value
@@ -53,8 +53,8 @@ Setup, func, slow / typ / fast    +0.147 / +1.719 / +2.512 ns
 Setup, shift, slow / typ / fast   +5.034 / +6.383 / +7.122 ns
 Hold, func, slow / typ / fast     +0.118 / +0.069 / +0.031 ns
 Hold, shift, slow / typ / fast    +0.118 / +0.069 / +0.031 ns
-Clock insertion delay (clk)       @INS@ at slow
-Clock skew (clk)                  @SKEW@ ns (make clock-tree), 0.654 ns (sign-off)
+Clock insertion delay (clk)       2.688 ns max, 2.165 ns mean at slow
+Clock skew (clk)                  0.879 ns (make clock-tree), 0.654 ns (sign-off)
 Static IR drop                    0.18% (2.21 mV), 90.6 mW
 DRC, LVS, router                  0 markers, clean, 0 violations
 Slew, capacitance, fanout, ports  within every limit, every port buffered

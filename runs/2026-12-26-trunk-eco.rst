@@ -170,3 +170,36 @@ The worst endpoints on the flow's extraction (``runs/final-paths.png``)::
 
 The sizing took the closure round's scan_label class from -0.030 to
 +0.147 ns; its own estimate (+0.152 ns) was 5 ps above the routed result.
+
+Sign-off of the final database (signoff-13 and signoff-14)
+----------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` at commit 87f87c2 on eco-3's ``12_final``
+(``--record``, 2718 s of sign-off), and beside it ``signoff run
+signoff/kdet.toml --release --out build/signoff/kdet-release -j 6`` on the
+same database::
+
+    signoff-13: SIGNOFF PASS kdet: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff-14: SIGNOFF PASS kdet: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+=================================  ===================================================
+Figure (signoff-13)                Value
+=================================  ===================================================
+Setup, func, slow / typ / fast     +0.147 / +1.719 / +2.512 ns
+Setup, shift, slow / typ / fast    +5.034 / +6.383 / +7.122 ns
+Hold, func, slow / typ / fast      +0.118 / +0.069 / +0.031 ns
+Hold, shift, slow / typ / fast     +0.118 / +0.069 / +0.031 ns
+Clock latency, skew, port skew     2.062 ns, 0.654 ns, 0.130 ns; clock slew 60.8 ps
+IR drop, power                     0.18% (2.21 mV), 90.6 mW
+DRC, LVS, router, antenna          0 markers, clean, 0 violations, no net over ratio
+Cells, area                        91,936 synthesized, 96,919 placed, 1.655 mm²
+Mutants                            29 of 30, 18 of 20 (survivors 31, 108, 110)
+=================================  ===================================================
+
+The project's checks in the same run: ``make clock-tree`` gives ``clk``
+1.809 to 2.688 ns (mean 2.165, skew 0.879 ns) and ``reg_clk`` 0.733 to
+0.910 ns; ``make view-check`` passes at slow (least slack over the spread
+0.114 ns) and fast (0.040 ns, ``cfg_wdata[14]`` hold); the capture test
+passes on 4 patterns; ``make acceptance`` fails with 2,233 trunk segments
+off Metal4 and Metal5, as on closure-4, since the trunk stage is not in
+this database.

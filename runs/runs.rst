@@ -77,7 +77,7 @@ eco-2       final     +0.144      0.000       +0.031     0          0      n/a  
 signoff-12  final     +0.144      0.000       +0.031     0          131    1.655       make signoff --record, FAIL
 eco-3       final     +0.147      0.000       +0.031     0          0      n/a         setup ECO on closure-4
 signoff-13  final     +0.147      0.000       +0.031     0          0      1.655       make signoff --record, PASS
-signoff-14  final     +0.147      0.000       +0.031     0          0      1.655       release run, @REL@
+signoff-14  final     +0.147      0.000       +0.031     0          0      1.655       release run, PASS
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
