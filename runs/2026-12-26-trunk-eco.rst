@@ -203,3 +203,8 @@ The project's checks in the same run: ``make clock-tree`` gives ``clk``
 passes on 4 patterns; ``make acceptance`` fails with 2,233 trunk segments
 off Metal4 and Metal5, as on closure-4, since the trunk stage is not in
 this database.
+
+``make signoff`` took 4138 s in all (2718 s of sign-off, then the project's
+checks in six groups side by side) and exits with an error, because ``make
+acceptance`` fails; every other project check and self test passed. The
+release run ended in the same 4138 s.
