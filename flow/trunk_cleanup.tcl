@@ -1,13 +1,21 @@
-# Trunk cleanup pass: neighbours mended with the trunks fixed, then antennas
+# Trunk cleanup: the other nets mended around the trunks, the trunks'
+# own violations mended on Metal4 and Metal5, then antennas and fill
+# Each routing pass runs in an openroad process of its own
+# (flow/trunk_pass.tcl). The router neither reports nor repairs a violation
+# between two FIXED or supply shapes: on the trunk-3 trial a cleanup pass
+# with the trunks fixed read 0 violations while 106 shorts of trunks
+# against the Metal4 straps and each other stayed (signoff-12). So passes
+# alternate: an others pass (trunks FIXED, every other net routable) must
+# end with 0 markers; a trunks pass (trunks routable on Metal4 and Metal5,
+# the rest FIXED) sees every violation that involves a trunk. The stage
+# ends when a trunks pass leaves none between trunks, with a supply strap
+# or on a trunk alone, and the others pass after it ends with 0 markers.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/trunk_layers.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 set antenna_passes 3
-
-read_db $build/11_trunk_layers.odb
-set block [ord::get_db_block]
-set trunks [trunk_nets {clk reg_clk}]
+set mend_rounds 3
 set start [clock seconds]
 
 proc router_markers {report} {
@@ -17,19 +25,74 @@ proc router_markers {report} {
     return $markers
 }
 
-foreach net $trunks { set_wire_type $net FIXED }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
-detailed_route -no_pin_access -droute_end_iter 64 -verbose 1 -output_drc $reports/trunk_cleanup_drc.rpt
-set markers [router_markers $reports/trunk_cleanup_drc.rpt]
-if {$markers} { error "$markers router violations after the trunk cleanup pass" }
-puts "trunk cleanup pass: [expr {[clock seconds] - $start}] s"
+proc trunk_pass {mode in out name iterations} {
+    global build reports
+    set ::env(TRUNK_PASS) $mode
+    set ::env(TRUNK_PASS_IN) $in
+    set ::env(TRUNK_PASS_OUT) $out
+    set ::env(TRUNK_PASS_NAME) $name
+    set ::env(TRUNK_PASS_ITER) $iterations
+    set log $build/logs/11_${name}.log
+    file delete -force $reports/${name}_classes.txt
+    if {[catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/trunk_pass.tcl >& $log}]} {
+        exec tail -30 $log >@ stdout
+        error "trunk pass $name stopped (log [file tail $log])"
+    }
+    exec grep -E "^$name: " $log >@ stdout
+    set handle [open $reports/${name}_classes.txt]
+    set counts [read $handle]
+    close $handle
+    return $counts
+}
+
+proc others_clean {counts name} {
+    set total 0
+    dict for {class count} $counts { incr total $count }
+    if {$total} { error "$name: $total router markers left with the trunks fixed: $counts" }
+}
+
+# Markers that only a trunks pass can mend
+proc trunk_markers {counts} {
+    set total 0
+    dict for {class count} $counts {
+        if {$class in {trunk-signal signal-signal signal-supply signal}} continue
+        incr total $count
+    }
+    return $total
+}
+
+set counts [trunk_pass others 11_trunk_layers 11_trunk_clean_0 trunk_clean_0 64]
+others_clean $counts trunk_clean_0
+set current 11_trunk_clean_0
+set mended 0
+for {set round 1} {$round <= $mend_rounds} {incr round} {
+    set counts [trunk_pass trunks $current 11_trunk_mend_$round trunk_mend_$round 8]
+    set left [trunk_markers $counts]
+    set current 11_trunk_mend_$round
+    set total 0
+    dict for {class count} $counts { incr total $count }
+    if {$total} {
+        set counts [trunk_pass others $current 11_trunk_clean_$round trunk_clean_$round 64]
+        others_clean $counts trunk_clean_$round
+        set current 11_trunk_clean_$round
+    }
+    puts "trunk mend round $round: $left markers on trunks left, [expr {[clock seconds] - $start}] s"
+    if {!$left} { set mended 1; break }
+}
+if {!$mended} { error "trunk markers left after $mend_rounds mend rounds (reports/trunk_mend_*)" }
+puts "trunk cleanup passes: [expr {[clock seconds] - $start}] s, database $current"
 
 # Antennas
 # Neighbours moved by the cleanup can take long wires onto a gate (on the
 # sixth pass, one net at 209.6 against 200 on Metal4). Diodes go in with the
-# fill taken out, in this session, which still holds the router's design.
-# The trunks stay FIXED until the antenna passes are done: marked ROUTED
-# before them, they lost their wires in the antenna pass's routing.
+# fill taken out. The trunks stay FIXED until the antenna passes are done:
+# marked ROUTED before them, they lost their wires in the antenna pass's
+# routing.
+read_db $build/$current.odb
+set block [ord::get_db_block]
+set trunks [trunk_nets {clk reg_clk}]
+foreach report [glob -nocomplain $reports/trunk*_antenna*] { file delete $report }
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
 apply_padding
 remove_fillers
 set remaining [routed_antenna_passes trunk "the cleanup pass stopped in its antenna passes"]

@@ -1,0 +1,105 @@
+# One routing pass of the trunk stage, in an openroad process of its own
+# Started by flow/trunk_route.tcl and flow/trunk_cleanup.tcl with
+#   TRUNK_PASS       trunks: the trunk nets routable on Metal4 and Metal5
+#                    alone, every other wire FIXED;
+#                    others: the trunk nets FIXED, every other net routable
+#                    on the signal range
+#   TRUNK_PASS_IN    database read, under the build folder, without .odb
+#   TRUNK_PASS_OUT   database written
+#   TRUNK_PASS_NAME  name of the router's report and of the marker counts
+#   TRUNK_PASS_ITER  the router's last iteration
+# The router neither reports nor repairs a violation between two FIXED or
+# supply shapes, so each pass sees only what touches its routable nets: a
+# trunks pass sees trunk against trunk, supply and fixed signal wire; an
+# others pass sees signal against everything. The marker counts by class go
+# to reports/NAME_classes.txt.
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/settings_route.tcl
+source $::env(FLOW_DIR)/trunk_layers.tcl
+
+set mode $::env(TRUNK_PASS)
+set name $::env(TRUNK_PASS_NAME)
+if {$mode ni {trunks others}} { error "TRUNK_PASS must be trunks or others, not $mode" }
+read_db $build/$::env(TRUNK_PASS_IN).odb
+set block [ord::get_db_block]
+set trunks [trunk_nets {clk reg_clk}]
+set trunk_names [dict create]
+foreach net $trunks { dict set trunk_names [$net getName] 1 }
+set start [clock seconds]
+
+# Markers of a router report by class of the nets named: trunk-trunk,
+# trunk-supply, trunk-signal, trunk (one trunk net alone, or with a cell or
+# obstruction), signal-signal, signal-supply, signal, other
+proc marker_classes {report trunk_names} {
+    set counts [dict create trunk-trunk 0 trunk-supply 0 trunk-signal 0 trunk 0 \
+        signal-signal 0 signal-supply 0 signal 0 other 0]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set total [regexp -all -line {^\s*violation type} $text]
+    set classified 0
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        set kinds {}
+        foreach {m net} [regexp -all -inline {net:(\S+)} $sources] {
+            if {$net in {VDD VSS}} {
+                lappend kinds supply
+            } elseif {[dict exists $trunk_names $net]} {
+                lappend kinds trunk
+            } else {
+                lappend kinds signal
+            }
+        }
+        set kinds [lsort -unique $kinds]
+        if {[llength $kinds] == 1 && [regexp -all {net:} $sources] >= 2} { set kinds [list $kinds $kinds] }
+        switch -- [join $kinds -] {
+            trunk-trunk { set class trunk-trunk }
+            supply-trunk { set class trunk-supply }
+            signal-trunk { set class trunk-signal }
+            signal-signal { set class signal-signal }
+            signal-supply { set class signal-supply }
+            trunk { set class trunk }
+            signal { set class signal }
+            default { set class other }
+        }
+        dict incr counts $class
+        incr classified
+    }
+    if {$classified != $total} { error "$report: $total markers, $classified with sources" }
+    return $counts
+}
+
+if {$mode eq "trunks"} {
+    set others [routed_nets_except $trunks]
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[dict exists $trunk_names [$net getName]]} continue
+        if {[llength [$net getGuides]]} { lappend unrouted $net }
+    }
+    foreach net $trunks { set_wire_type $net ROUTED }
+    foreach net $others { set_wire_type $net FIXED }
+    set held_guides [hold_guides_above [concat $others $unrouted $trunks] $clock_max_layer]
+    puts "$name: $clock_min_layer-$clock_max_layer for [llength $trunks] trunk nets and [llength $unrouted] unrouted nets, [llength $others] nets fixed, [llength $held_guides] guides held back"
+    set_routing_layers -signal $clock_min_layer-$clock_max_layer
+    detailed_route -no_pin_access -droute_end_iter $::env(TRUNK_PASS_ITER) -verbose 1 \
+        -output_drc $reports/${name}_drc.rpt
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
+    foreach net $others { set_wire_type $net ROUTED }
+    restore_guides $held_guides
+} else {
+    foreach net $trunks { set_wire_type $net FIXED }
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
+    detailed_route -no_pin_access -droute_end_iter $::env(TRUNK_PASS_ITER) -verbose 1 \
+        -output_drc $reports/${name}_drc.rpt
+}
+# The trunks stay FIXED in the database written, so that a later pass or
+# the antenna passes keep them; the cleanup stage marks them ROUTED at its end.
+foreach net $trunks { set_wire_type $net FIXED }
+
+set counts [marker_classes $reports/${name}_drc.rpt $trunk_names]
+set handle [open $reports/${name}_classes.txt w]
+puts $handle $counts
+close $handle
+puts "$name: markers by class: $counts"
+puts "$name: [expr {[clock seconds] - $start}] s"
+write_db $build/$::env(TRUNK_PASS_OUT).odb
