@@ -40,7 +40,7 @@ foreach inst $moved {
 }
 global_route -end_incremental
 puts "trunk layers: $moved_nets other nets of the moved cells unrouted"
-pin_access -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+pin_access
 
 write_db $build/11_trunk_placed.odb
 puts "trunk cells placed: [expr {[clock seconds] - $start}] s"
