@@ -78,7 +78,10 @@ attempts made on it.
   (``make acceptance``). The trunk stage (``make trunk-trial``) took the
   count to 0, but sign-off found 106 shorts between trunks and the Metal4
   supply straps on its database (signoff-12), so it is not part of the
-  final database.
+  final database. Its second version, with the trunk cells moved off the
+  straps and routing passes alternating between trunks and other nets
+  (trunk-4), left 77 router markers on the trunks after two rounds, most
+  between the two via stacks of one trunk buffer.
 * Three mutants survive, one proved equivalent outside sign-off.
 * Not run: the kit's extra DRC and density rules (sign-off leaves them out
   above 10,000 cells), and ``make signoff`` in one piece from a clean

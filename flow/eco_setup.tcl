@@ -31,9 +31,11 @@ set eco_setup_moves "sizeup"
 set eco_neighbour_distance 3.0
 set eco_route_attempts 4
 
-# The stage's input: the trunk stage's database 11_trunk (ECO_INPUT names
-# another, such as 10_final, for a trial).
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_trunk"}]
+# The stage's input: 10_final. The trunk stage's database (11_trunk) is not
+# its input: sign-off's routing check found 106 shorts on it (signoff-12),
+# trunks against the supply straps and against each other, where both were
+# fixed in its cleanup pass and the router's checker passed them.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_final"}]
 open_stage $build/$eco_input.odb 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

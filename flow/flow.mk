@@ -50,7 +50,7 @@ KEY_prepare := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure_prepare.tcl $(FLO
 KEY_closure := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_prepare)
 KEY_trunk_layers := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_place.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/trunk_pass.tcl)-$(KEY_closure)
 KEY_trunk := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_pass.tcl $(FLOW_DIR)/trunk_cleanup.tcl $(FLOW_DIR)/eco_procs.tcl)-$(KEY_trunk_layers)
-KEY_eco_setup := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_trunk)
+KEY_eco_setup := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_closure)
 KEY_names := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/final_names.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_eco_setup)
 KEY_picture := $(call content,$(FLOW_DIR)/picture.py)-$(KEY_place)
 
@@ -131,10 +131,13 @@ $(BUILD_DIR)/10_prepared.odb: $(KEYS)/prepare.key | $(BUILD_DIR)/9_final.odb
 $(BUILD_DIR)/10_final.odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure.tcl,10_closure)
 
-# Trunk stage: trunk cells off the Metal4 straps and the clock trunks routed
-# again on Metal4 and Metal5, then passes that alternate between the trunks
-# and the other nets until neither leaves a violation, each routing pass in
-# a process of its own (flow/trunk_pass.tcl)
+# Trial, not part of the final database: trunk cells off the Metal4 straps
+# and the clock trunks routed again on Metal4 and Metal5, then passes that
+# alternate between the trunks and the other nets until neither leaves a
+# violation, each routing pass in a process of its own (flow/trunk_pass.tcl).
+# On trunk-4 the passes stopped converging with 77 markers on the trunks,
+# most between the input and output via stacks of one trunk buffer
+# (runs/2026-12-26-trunk-stage.rst).
 $(BUILD_DIR)/11_trunk_layers.odb: $(KEYS)/trunk_layers.key | $(BUILD_DIR)/10_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_layers)
 
@@ -143,7 +146,7 @@ $(BUILD_DIR)/11_trunk.odb: $(KEYS)/trunk.key | $(BUILD_DIR)/11_trunk_layers.odb
 
 # Setup ECO: sizing on the extraction and incremental routing of the
 # changed nets, each routing attempt in a process of its own
-$(BUILD_DIR)/12_eco.odb: $(KEYS)/eco_setup.key | $(BUILD_DIR)/11_trunk.odb
+$(BUILD_DIR)/12_eco.odb: $(KEYS)/eco_setup.key | $(BUILD_DIR)/10_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/eco_setup.tcl,12_eco)
 
 # Final names (nets that share an instance's name) and the final database,

@@ -78,6 +78,7 @@ signoff-12  final     +0.144      0.000       +0.031     0          131    1.655
 eco-3       final     +0.147      0.000       +0.031     0          0      n/a         setup ECO on closure-4
 signoff-13  final     +0.147      0.000       +0.031     0          0      1.655       make signoff --record, PASS
 signoff-14  final     +0.147      0.000       +0.031     0          0      1.655       release run, PASS
+trunk-4     final     n/a         n/a         n/a        0          n/a    n/a         stopped: 77 trunk markers left
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -147,6 +148,17 @@ commit 87f87c2 on it (SIGNOFF PASS, 2718 s of sign-off, with
 ``SIGNOFF_JOBS=8``), and signoff-14 the release run ``signoff run
 signoff/kdet.toml --release`` on the same database and commit, started
 beside it with ``-j 6`` and its own output folder.
+
+trunk-4 is the eighth pass (``2026-12-26-trunk-stage.rst``): the trunk
+stage at commit f6746c6 on closure-4's ``10_final``, in a clone with a copy
+of the seventh pass's build folder at 12 threads. 211 trunk cells had a pin
+under or beside a Metal4 strap; 191 were mirrored and 20 moved. After the
+layers pass, an others pass reached 0 markers, and two rounds of a trunks
+pass and an others pass followed; the second trunks pass left 77 markers on
+the trunks (Metal4, at 33 places, most between the two via stacks of one
+trunk buffer), about as many as the first (82), and the run was stopped
+at the start of the second round's others pass. No timing was
+read and nothing after ``11_trunk`` ran.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
