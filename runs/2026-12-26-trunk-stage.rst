@@ -139,13 +139,45 @@ Metal4, and in a routed design whose other wires are fixed there is not
 always room for two stacks over one small buffer. Each round costs about
 50 minutes and mended none of these 33 places.
 
+Probe: trunks routed first
+--------------------------
+
+To see whether the trunks route cleanly on Metal4 and Metal5 when nothing
+else is routed yet, a probe took the seventh pass's global-routed database
+(``7_groute.odb``, same build folder), at commit eb50ead and 12 threads, in
+two OpenROAD sessions outside ``make`` (scripts in /tmp, not kept):
+
+1. ``remove_fillers``, ``global_route -start_incremental``,
+   ``move_trunk_cells`` of ``flow/trunk_place.tcl`` with the stage's margin
+   (0.5 um) and track (0.48 um), ``global_route -end_incremental``,
+   ``pin_access`` with the signal range, then every guide of every net
+   that is not a trunk destroyed, and ``write_db``;
+2. ``set_routing_layers -signal Metal4-Metal5`` and ``detailed_route
+   -no_pin_access -droute_end_iter 5``.
+
+Its output::
+
+    trunk cells off the straps: 211 blocked, 191 cleared by mirroring
+    trunk cells off the straps: 20 moved, largest move 44.58 um, 0 still blocked
+    probe: 1199 trunks, 95330 nets without guides (848989 guides), 235 s
+    violations after iterations 0 to 5: 3439, 98, 30, 2, 2, 2
+    probe route: 309 s
+
+The router took the nets without guides as nothing to route and routed
+the 1,199 trunks alone in about five minutes. Two markers stayed, one
+short of ``clknet_1_0_3_clk_regs`` against VSS on Metal4 at x = 424.3 um,
+y = 593.7 to 596.7 um, not yet read further. The trunk pins' via stacks,
+which the alternating passes could not place beside fixed wires, routed
+without a marker here.
+
 Next attempt
 ------------
 
 Route the trunks before the other nets, in the routing stage, while
-Metal2 to Metal5 are still empty beside the trunk pins: a trunks pass with
-the other nets' guides held back, then the full routing with the trunks
-fixed. The trunk cells' mirroring and moves off the straps stay in front
-of it. That reorders the routing stage and so takes a full closure run
-(about six hours to ``12_final``), which no longer fits beside sign-off in
-one session.
+Metal2 to Metal5 are still empty beside the trunk pins, as in the probe: a
+trunks pass with the other nets' guides held back, then the full routing
+with the trunks fixed, and the same order in the closure round's full
+reroute. The trunk cells' mirroring and moves off the straps stay in front
+of it, and the last short against VSS is read first. That reorders the
+routing stage and so takes a full run from the routing stage (about six
+hours to ``12_final``), which did not fit beside sign-off in this session.
