@@ -166,7 +166,10 @@ Its output::
 The router took the nets without guides as nothing to route and routed
 the 1,199 trunks alone in about five minutes. Two markers stayed, one
 short of ``clknet_1_0_3_clk_regs`` against VSS on Metal4 at x = 424.3 um,
-y = 593.7 to 596.7 um, not yet read further. The trunk pins' via stacks,
+y = 593.7 to 596.7 um, at the top edge of the SRAM
+``u_moments.u_moment2.u_macro`` (which reaches y = 596.74 um), where the
+macro's Metal4 supply lies; why the trunk's Metal4 wire runs there was not
+read further. The trunk pins' via stacks,
 which the alternating passes could not place beside fixed wires, routed
 without a marker here.
 
