@@ -1,15 +1,17 @@
-# Trunk cleanup: the other nets mended around the trunks, the trunks'
-# own violations mended on Metal4 and Metal5, then antennas and fill
+# Trunk stage, second part: the other nets routed around the trunks, then
+# mend rounds if the first pass left markers on the trunks, antennas and fill
 # Each routing pass runs in an openroad process of its own
 # (flow/trunk_pass.tcl). The router neither reports nor repairs a violation
 # between two FIXED or supply shapes: on the trunk-3 trial a cleanup pass
 # with the trunks fixed read 0 violations while 106 shorts of trunks
-# against the Metal4 straps and each other stayed (signoff-12). So passes
-# alternate: an others pass (trunks FIXED, every other net routable) must
-# end with 0 markers; a trunks pass (trunks routable on Metal4 and Metal5,
-# the rest FIXED) sees every violation that involves a trunk. The stage
-# ends when a trunks pass leaves none between trunks, with a supply strap
-# or on a trunk alone, and the others pass after it ends with 0 markers.
+# against the Metal4 straps and each other stayed (signoff-12). So the
+# trunks' own markers are read from the first pass, which saw every
+# violation that involves a trunk, and the others pass (trunks FIXED, every
+# other net routable) must end with 0 markers. Where the first pass left
+# markers on the trunks, mend rounds follow: a trunks pass (trunks routable
+# on Metal4 and Metal5, the rest FIXED), then an others pass, until a
+# trunks pass leaves none between trunks, with a supply strap or on a trunk
+# alone, and the others pass after it ends with 0 markers.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/trunk_layers.tcl
@@ -61,11 +63,16 @@ proc trunk_markers {counts} {
     return $total
 }
 
+set handle [open $reports/trunk_layers_classes.txt]
+set first_counts [read $handle]
+close $handle
+set first_left [trunk_markers $first_counts]
+puts "trunk first pass: $first_left markers on trunks ($first_counts)"
 set counts [trunk_pass others 11_trunk_layers 11_trunk_clean_0 trunk_clean_0 64]
 others_clean $counts trunk_clean_0
 set current 11_trunk_clean_0
-set mended 0
-for {set round 1} {$round <= $mend_rounds} {incr round} {
+set mended [expr {$first_left == 0}]
+for {set round 1} {!$mended && $round <= $mend_rounds} {incr round} {
     set counts [trunk_pass trunks $current 11_trunk_mend_$round trunk_mend_$round 8]
     set left [trunk_markers $counts]
     set current 11_trunk_mend_$round
@@ -77,15 +84,14 @@ for {set round 1} {$round <= $mend_rounds} {incr round} {
         set current 11_trunk_clean_$round
     }
     puts "trunk mend round $round: $left markers on trunks left, [expr {[clock seconds] - $start}] s"
-    if {!$left} { set mended 1; break }
+    if {!$left} { set mended 1 }
 }
 if {!$mended} { error "trunk markers left after $mend_rounds mend rounds (reports/trunk_mend_*)" }
 puts "trunk cleanup passes: [expr {[clock seconds] - $start}] s, database $current"
 
 # Antennas
-# Neighbours moved by the cleanup can take long wires onto a gate (on the
-# sixth pass, one net at 209.6 against 200 on Metal4). Diodes go in with the
-# fill taken out. The trunks stay FIXED until the antenna passes are done:
+# A full reroute leaves antenna nets (40 after the closure round's reroute
+# on the seventh pass). Diodes go in with the fill taken out. The trunks stay FIXED until the antenna passes are done:
 # marked ROUTED before them, they lost their wires in the antenna pass's
 # routing.
 read_db $build/$current.odb

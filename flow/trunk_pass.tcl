@@ -1,6 +1,9 @@
 # One routing pass of the trunk stage, in an openroad process of its own
 # Started by flow/trunk_route.tcl and flow/trunk_cleanup.tcl with
-#   TRUNK_PASS       trunks: the trunk nets routable on Metal4 and Metal5
+#   TRUNK_PASS       first: the trunk nets alone, on Metal4 and Metal5, on a
+#                    database without other wires, every other net's guides
+#                    held back for the pass;
+#                    trunks: the trunk nets routable on Metal4 and Metal5
 #                    alone, every other wire FIXED;
 #                    others: the trunk nets FIXED, every other net routable
 #                    on the signal range
@@ -10,16 +13,16 @@
 #   TRUNK_PASS_ITER  the router's last iteration
 # The router neither reports nor repairs a violation between two FIXED or
 # supply shapes, so each pass sees only what touches its routable nets: a
-# trunks pass sees trunk against trunk, supply and fixed signal wire; an
-# others pass sees signal against everything. The marker counts by class go
-# to reports/NAME_classes.txt.
+# first or trunks pass sees trunk against trunk, supply, cell and fixed
+# signal wire; an others pass sees signal against everything. The marker
+# counts by class go to reports/NAME_classes.txt.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/trunk_layers.tcl
 
 set mode $::env(TRUNK_PASS)
 set name $::env(TRUNK_PASS_NAME)
-if {$mode ni {trunks others}} { error "TRUNK_PASS must be trunks or others, not $mode" }
+if {$mode ni {first trunks others}} { error "TRUNK_PASS must be first, trunks or others, not $mode" }
 read_db $build/$::env(TRUNK_PASS_IN).odb
 set block [ord::get_db_block]
 set trunks [trunk_nets {clk reg_clk}]
@@ -68,7 +71,25 @@ proc marker_classes {report trunk_names} {
     return $counts
 }
 
-if {$mode eq "trunks"} {
+if {$mode eq "first"} {
+    set others {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $trunk_names [$net getName]]} continue
+        if {[$net getWire] ne "NULL"} { error "$name: net [$net getName] has a wire before the first pass" }
+        lappend others $net
+    }
+    foreach net $trunks {
+        if {[$net getWire] ne "NULL"} { error "$name: trunk net [$net getName] has a wire before the first pass" }
+    }
+    set held_guides [concat [hold_all_guides $others] [hold_guides_above $trunks $clock_max_layer]]
+    puts "$name: $clock_min_layer-$clock_max_layer for [llength $trunks] trunk nets alone, [llength $others] other nets held back with [llength $held_guides] guides"
+    set_routing_layers -signal $clock_min_layer-$clock_max_layer
+    detailed_route -no_pin_access -droute_end_iter $::env(TRUNK_PASS_ITER) -verbose 1 \
+        -output_drc $reports/${name}_drc.rpt
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
+    restore_guides $held_guides
+} elseif {$mode eq "trunks"} {
     set others [routed_nets_except $trunks]
     set unrouted {}
     foreach net [$block getNets] {
