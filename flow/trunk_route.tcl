@@ -7,8 +7,9 @@
 # output stacks of one trunk buffer. Routed before every other net, the
 # 1,199 trunks of the global-routed database took Metal4 and Metal5 with
 # 2 markers left (the probe in the same record). So this stage takes every
-# wire away, routes the trunks alone (flow/trunk_pass.tcl, mode first), and
-# flow/trunk_cleanup.tcl routes the other nets around them.
+# wire away, makes the global routes again, routes the trunks alone
+# (flow/trunk_pass.tcl, mode first), and flow/trunk_cleanup.tcl routes the
+# other nets around them.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/trunk_layers.tcl
@@ -21,20 +22,74 @@ set pin_free_width 0.48
 # Iterations of the first pass
 set first_pass_iterations 40
 
-read_db $build/10_final.odb
+open_stage $build/10_final.odb 1
 set block [ord::get_db_block]
 set trunks [trunk_nets {clk reg_clk}]
 set start [clock seconds]
 
-# Trunk cells off the Metal4 straps (flow/trunk_place.tcl); the global
-# routes of the moved cells' nets are made again. Every wire goes. Access
-# points are computed with the signal range before the first pass narrows it.
+# Global routing tiles, from the closure round's guides: the smallest
+# side of a guide on a trunk net
+proc tile_size {trunks} {
+    set size 0
+    foreach net $trunks {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set side [expr {min([$box getDX], [$box getDY])}]
+            if {$size == 0 || $side < $size} { set size $side }
+        }
+    }
+    if {$size <= 0} { error "no guides on the trunk nets to take the tile size from" }
+    return $size
+}
+
+# Metal4 over the top and bottom edges of the macros
+# In the probe the last 2 markers stayed through 40 iterations: a trunk's
+# guide came along Metal5 over the top edge of u_moments.u_moment2.u_macro
+# and turned to Metal4 in the tile row that the macro covers to 0.86 um of
+# its 7.2 um, where the macro's Metal4 pins reach to its edge, so the only
+# legal Via4 sites lay on one Metal5 track; the router put Metal4 onto the
+# macro's VDD and VSS pins. The global router counts such a tile's free
+# tracks but not where its vias can land. So Metal4 gets no capacity from
+# the tile row on a top edge to the row above it, nor from the row below a
+# bottom edge into the row on it; a trunk then turns to Metal4 a row
+# farther out. The router leaves the first and last tiles of a region at
+# full capacity when it takes all of it, so each region reaches one tile
+# beyond on every side.
+proc macro_edge_adjustments {tile} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set regions 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {max([$die xMin], ([$box xMin] / $tile - 1) * $tile)}]
+        set x1 [expr {min([$die xMax], ([$box xMax] / $tile + 2) * $tile)}]
+        # the row on the top edge is the middle one of three
+        set top [expr {[$box yMax] / $tile}]
+        # the row below the bottom edge's row is the middle one of three
+        set bottom [expr {[$box yMin] / $tile - 1}]
+        foreach row [list $top $bottom] {
+            set y0 [expr {($row - 1) * $tile}]
+            set y1 [expr {($row + 2) * $tile}]
+            if {$y0 < [$die yMin] || $y1 > [$die yMax]} continue
+            set_global_routing_region_adjustment [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+                [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]] -layer Metal4 -adjustment 1.0
+            incr regions
+        }
+    }
+    return $regions
+}
+
+# Trunk cells off the Metal4 straps (flow/trunk_place.tcl). Every wire goes,
+# and the global routes are made again with the settings of
+# flow/global_route.tcl and the macro edge regions. Access points are
+# computed with the signal range before the first pass narrows it.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
+set tile [tile_size $trunks]
 apply_padding
 remove_fillers
-global_route -start_incremental
 set moved [move_trunk_cells $trunks [strap_zones Metal4 $strap_margin] [expr {round($pin_free_width * [$block getDbUnitsPerMicron])}]]
-global_route -end_incremental
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -42,6 +97,11 @@ foreach net [$block getNets] {
     incr unrouted
 }
 puts "trunk stage: [llength $moved] trunk cells mirrored or moved, $unrouted nets unrouted"
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
+set_global_routing_layer_adjustment Metal4-$max_routing_layer $upper_adjustment
+puts "trunk stage: tiles of [expr {$tile / double([$block getDbUnitsPerMicron])}] um, [macro_edge_adjustments $tile] macro edge regions"
+global_route -congestion_iterations 50 -congestion_report_file $reports/trunk_global_route_congestion.rpt -verbose
 pin_access
 
 write_db $build/11_trunk_placed.odb
