@@ -34,7 +34,7 @@ proc tile_size {trunks} {
     foreach net $trunks {
         foreach guide [$net getGuides] {
             set box [$guide getBox]
-            set side [expr {min([$box getDX], [$box getDY])}]
+            set side [expr {min([$box dx], [$box dy])}]
             if {$size == 0 || $side < $size} { set size $side }
         }
     }
