@@ -54,25 +54,30 @@ proc tile_size {trunks} {
 # bottom edge into the row on it; a trunk then turns to Metal4 a row
 # farther out. The router leaves the first and last tiles of a region at
 # full capacity when it takes all of it, so each region reaches one tile
-# beyond on every side.
+# beyond on every side. A first version that took the columns beside the
+# macros as well cut the vertical streets between them: global routing ran
+# 50 extra iterations, then dropped the clock rule of a trunk net
+# (GRT-0273) and started again.
 proc macro_edge_adjustments {tile} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
+    set half [expr {$tile / 2}]
     set regions 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        set x0 [expr {max([$die xMin], ([$box xMin] / $tile - 1) * $tile)}]
-        set x1 [expr {min([$die xMax], ([$box xMax] / $tile + 2) * $tile)}]
-        # the row on the top edge is the middle one of three
-        set top [expr {[$box yMax] / $tile}]
-        # the row below the bottom edge's row is the middle one of three
-        set bottom [expr {[$box yMin] / $tile - 1}]
-        foreach row [list $top $bottom] {
-            set y0 [expr {($row - 1) * $tile}]
-            set y1 [expr {($row + 2) * $tile}]
-            if {$y0 < [$die yMin] || $y1 > [$die yMax]} continue
+        # Tile columns that the macro spans in full: the streets beside it
+        # keep their capacity. Region edges lie in the middle of tiles.
+        set first [expr {([$box xMin] + $tile - 1) / $tile}]
+        set last [expr {[$box xMax] / $tile - 1}]
+        set x0 [expr {($first - 1) * $tile + $half}]
+        set x1 [expr {($last + 1) * $tile + $half}]
+        # the tile row on the top edge, and the row below the bottom edge's
+        foreach row [list [expr {[$box yMax] / $tile}] [expr {[$box yMin] / $tile - 1}]] {
+            set y0 [expr {($row - 1) * $tile + $half}]
+            set y1 [expr {($row + 1) * $tile + $half}]
+            if {$y0 < [$die yMin] || $y1 > [$die yMax] || $last < $first} continue
             set_global_routing_region_adjustment [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
                 [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]] -layer Metal4 -adjustment 1.0
             incr regions
