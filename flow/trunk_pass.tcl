@@ -71,6 +71,34 @@ proc marker_classes {report trunk_names} {
     return $counts
 }
 
+# Metal4 strips along the top and bottom edges of the macros, for the
+# passes that route trunks
+# On the first run of this pass with new global routes, one trunk came
+# along Metal5 on the last track below its guide's tile row, 0.5 um above
+# the top edge of u_moments.u_moment2.u_macro, and turned down to Metal4
+# there: the router's Metal Spacing marker against the macro stayed through
+# 40 iterations. Metal4 within strip_depth of such an edge is closed to the
+# trunks, so that the turn lands on the next track out. The strips are
+# obstructions of this process alone and are not written.
+set strip_depth 0.45
+proc macro_edge_strips {layer_name depth} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set reach [expr {round($depth * [$block getDbUnitsPerMicron])}]
+    set strips {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend strips [odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]]
+        lappend strips [odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin]]
+    }
+    return $strips
+}
+if {$mode in {first trunks}} {
+    set strips [macro_edge_strips Metal4 $strip_depth]
+    puts "$name: [llength $strips] Metal4 strips of $strip_depth um along the macro edges"
+}
+
 if {$mode eq "first"} {
     set others {}
     foreach net [$block getNets] {
@@ -112,6 +140,9 @@ if {$mode eq "first"} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
     detailed_route -no_pin_access -droute_end_iter $::env(TRUNK_PASS_ITER) -verbose 1 \
         -output_drc $reports/${name}_drc.rpt
+}
+if {$mode in {first trunks}} {
+    foreach strip $strips { odb::dbObstruction_destroy $strip }
 }
 # The trunks stay FIXED in the database written, so that a later pass or
 # the antenna passes keep them; the cleanup stage marks them ROUTED at its end.
