@@ -78,8 +78,11 @@ proc marker_classes {report trunk_names} {
 # the top edge of u_moments.u_moment2.u_macro, and turned down to Metal4
 # there: the router's Metal Spacing marker against the macro stayed through
 # 40 iterations. Metal4 within strip_depth of such an edge is closed to the
-# trunks, so that the turn lands on the next track out. The strips are
-# obstructions of this process alone and are not written.
+# trunks. On their own the strips did not move the turn (the router shorted
+# one instead); the macro edge regions of flow/trunk_route.tcl keep the
+# turns a tile away, and the strips stay as a bound on what a pass may
+# draw there. They are obstructions of this process alone and are not
+# written.
 set strip_depth 0.45
 proc macro_edge_strips {layer_name depth} {
     set block [ord::get_db_block]
