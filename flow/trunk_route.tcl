@@ -50,21 +50,25 @@ proc tile_size {trunks} {
 # legal Via4 sites lay on one Metal5 track; the router put Metal4 onto the
 # macro's VDD and VSS pins. The global router counts such a tile's free
 # tracks but not where its vias can land. So Metal4 gets no capacity from
-# the tile row on a top edge to the row above it and from that row to the
-# next, nor from the row below a bottom edge's row into it; a trunk then
-# turns to Metal4 a full tile or more above a top edge. With one row at the
-# top edges, the turn went one row out in the global routes, but the
-# detailed router still took the last Metal5 track below that row, 0.5 um
-# from the edge, and kept a Metal Spacing marker there through 40
-# iterations, with a short against the strips of flow/trunk_pass.tcl when
-# they were in place. Two rows at the bottom edges as well, where the
-# SRAM pins are, kept global routing from converging in 45 extra
-# iterations (one row there converged in 14). The
-# router leaves the first and last tiles of a region at full capacity when
-# it takes all of it, so each region reaches one tile beyond on every side.
-# A first version that took the columns beside the macros as well cut the
-# vertical streets between them: global routing ran 50 extra iterations,
-# then dropped the clock rule of a trunk net (GRT-0273) and started again.
+# the tile row on a top edge to the row above it, nor from the row below a
+# bottom edge's row into it; a trunk then turns to Metal4 a row farther
+# out. That alone was not enough: up to eight trunks with the clock rule's
+# double spacing run together along the top edge of u_moment2 from a
+# cluster of clock buffers at its north-east corner to a turn north at
+# x = 430 to 440 um, the row above the edge's row held them in the global
+# routes, and the detailed router took the last Metal5 track below that
+# row, 0.5 um from the edge, for one of them, with a Metal Spacing marker
+# that stayed through 40 iterations (and a short against the strips of
+# flow/trunk_pass.tcl when they were in place). So Metal5 also gets no
+# capacity along the row above a top edge's row, over the macro, and such
+# a bundle runs a full tile or more from the edge. Taking Metal4 from two
+# rows instead kept global routing from converging in 45 extra iterations.
+# The router leaves the first and last tiles of a region at full capacity
+# when it takes all of it, so each region reaches one tile beyond on every
+# side. A first version that took the columns beside the macros as well
+# cut the vertical streets between them: global routing ran 50 extra
+# iterations, then dropped the clock rule of a trunk net (GRT-0273) and
+# started again.
 proc macro_edge_adjustments {tile} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -80,16 +84,16 @@ proc macro_edge_adjustments {tile} {
         set last [expr {[$box xMax] / $tile - 1}]
         set x0 [expr {($first - 1) * $tile + $half}]
         set x1 [expr {($last + 1) * $tile + $half}]
-        # the tile row on the top edge and the row above it; the row below
-        # the bottom edge's row
+        # Metal4: the tile row on the top edge, the row below the bottom
+        # edge's row; Metal5: the row above the top edge's row
         set top [expr {[$box yMax] / $tile}]
         set bottom [expr {[$box yMin] / $tile - 1}]
-        foreach {row rows} [list $top 2 $bottom 1] {
+        foreach {row layer} [list $top Metal4 $bottom Metal4 [expr {$top + 1}] Metal5] {
             set y0 [expr {($row - 1) * $tile + $half}]
-            set y1 [expr {($row + $rows) * $tile + $half}]
+            set y1 [expr {($row + 1) * $tile + $half}]
             if {$y0 < [$die yMin] || $y1 > [$die yMax] || $last < $first} continue
             set_global_routing_region_adjustment [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-                [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]] -layer Metal4 -adjustment 1.0
+                [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]] -layer $layer -adjustment 1.0
             incr regions
         }
     }
