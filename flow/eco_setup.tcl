@@ -3,7 +3,7 @@
 # The closure round sizes to a margin and then routes the whole design again,
 # and that reroute cost the worst class 0.15 ns on the sixth pass
 # (runs/2026-12-25-closure-pass6.rst). This stage keeps every wire that it
-# does not need to move: it sizes on the extraction of the trunk stage's
+# does not need to move: it sizes on the extraction of the closure round's
 # database, repairs hold, legalizes the changed cells with the
 # others locked, and unroutes only the nets of the changed cells and of the
 # cells beside them. The routing runs in an openroad process of its own
@@ -31,8 +31,11 @@ set eco_setup_moves "sizeup"
 set eco_neighbour_distance 3.0
 set eco_route_attempts 4
 
-# The stage's input: the trunk stage's database, 11_trunk
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_trunk"}]
+# The stage's input: 10_final. The trunk stage's database (11_trunk) is not
+# its input: sign-off's routing check found 106 shorts on it (signoff-12),
+# trunks against the supply straps and against each other, where both were
+# fixed in its cleanup pass and the router's checker passed them.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_final"}]
 open_stage $build/$eco_input.odb 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,13 +1,13 @@
-# Clock trunk nets on Metal4 and Metal5
+# Clock trunk nets on Metal4 and Metal5 after detailed routing
 # The detailed router has no layer range for one net: a net's guides only
 # weigh its cost, global routing gives every pin gcell guides on Metal1 to
 # Metal3, and the range of set_routing_layers -signal holds for every net.
-# So the trunk nets are routed first, in a pass of their own with Metal4 to
-# Metal5 as the signal range and every other net's guides held back, and
-# the other nets are routed after them with the trunk nets FIXED, which the
-# router leaves in place. Each pass must run in an openroad process of its
-# own: a second detailed_route in one session keeps the router's copy of
-# the design and ignores both the range and the marks.
+# So the trunk nets are routed again in a pass of their own with Metal4 to
+# Metal5 as the signal range and every other wire marked FIXED, which the
+# router leaves in place. A second pass, with the trunk nets FIXED, mends
+# what the first left against its fixed neighbours. Each pass must run in an
+# openroad process of its own: a second detailed_route in one session keeps
+# the router's copy of the design and ignores both the range and the marks.
 
 # Trunk nets
 # As make acceptance counts them: clock nets from the clock ports through
@@ -234,25 +234,10 @@ proc hold_guides_above {nets top_layer_name} {
     return $held
 }
 
-# Every guide of the nets given, held back from a routing pass and written
-# again after it: the router leaves a net without guides unrouted. Returns
-# the same list as hold_guides_above, without stand-ins.
-proc hold_all_guides {nets} {
-    set held {}
-    foreach net $nets {
-        foreach guide [$net getGuides] {
-            lappend held [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm] ""]
-            odb::dbGuide_destroy $guide
-        }
-    }
-    return $held
-}
-
 proc restore_guides {held} {
     foreach entry $held {
         lassign $entry net layer via_layer box congested jumper to_term stand_in
-        if {$stand_in ne ""} { odb::dbGuide_destroy $stand_in }
+        odb::dbGuide_destroy $stand_in
         set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
         $guide setIsJumper $jumper
         $guide setIsConnectedToTerm $to_term

@@ -20,6 +20,30 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/trunk_layers.tcl
 
+# Every guide of the nets given, held back from a routing pass, and written
+# again after it: the router leaves a net without guides unrouted. Returns
+# the held guides as {net layer via_layer box congested jumper to_term}.
+proc hold_all_guides {nets} {
+    set held {}
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            lappend held [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+            odb::dbGuide_destroy $guide
+        }
+    }
+    return $held
+}
+
+proc restore_all_guides {held} {
+    foreach entry $held {
+        lassign $entry net layer via_layer box congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+    }
+}
+
 set mode $::env(TRUNK_PASS)
 set name $::env(TRUNK_PASS_NAME)
 if {$mode ni {first trunks others}} { error "TRUNK_PASS must be first, trunks or others, not $mode" }
@@ -113,13 +137,15 @@ if {$mode eq "first"} {
     foreach net $trunks {
         if {[$net getWire] ne "NULL"} { error "$name: trunk net [$net getName] has a wire before the first pass" }
     }
-    set held_guides [concat [hold_all_guides $others] [hold_guides_above $trunks $clock_max_layer]]
-    puts "$name: $clock_min_layer-$clock_max_layer for [llength $trunks] trunk nets alone, [llength $others] other nets held back with [llength $held_guides] guides"
+    set held_others [hold_all_guides $others]
+    set held_guides [hold_guides_above $trunks $clock_max_layer]
+    puts "$name: $clock_min_layer-$clock_max_layer for [llength $trunks] trunk nets alone, [llength $others] other nets held back with [llength $held_others] guides"
     set_routing_layers -signal $clock_min_layer-$clock_max_layer
     detailed_route -no_pin_access -droute_end_iter $::env(TRUNK_PASS_ITER) -verbose 1 \
         -output_drc $reports/${name}_drc.rpt
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
     restore_guides $held_guides
+    restore_all_guides $held_others
 } elseif {$mode eq "trunks"} {
     set others [routed_nets_except $trunks]
     set unrouted {}

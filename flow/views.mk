@@ -55,3 +55,13 @@ acceptance-selftest: $(ODB)
 
 abstract-check-selftest: $(VIEWS)/kdet.lef
 	$(VIEW_ENV) ABSTRACT_LEF=$< $(OPENROAD) -no_splash -exit scripts/views_check_abstract_selftest.tcl
+
+# The kit's density rules on the GDS (KLayout deck of the kit, density
+# tables only), which sign-off leaves out above 10,000 cells. The deck ends
+# with an error while any layer is outside its window; the block has no
+# metal fill, so this target reports and is not part of make signoff.
+KIT_DRC ?= $(dir $(SRAM_DIR:/=))../libs.tech/klayout/tech/drc/run_drc.py
+.PHONY: kit-density
+kit-density: $(GDS)
+	rm -rf $(BUILD_DIR)/reports/kit-density
+	$(PYTHON) $(KIT_DRC) --path=$< --topcell=$(DESIGN_TOP) --density_only --density_thr=$(VIEW_THREADS) --run_dir=$(BUILD_DIR)/reports/kit-density

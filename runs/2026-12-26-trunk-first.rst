@@ -1,0 +1,82 @@
+Ninth pass: the trunks routed first (trunk-5)
+=============================================
+
+The eighth pass (trunk-4, ``runs/2026-12-26-trunk-stage.rst``) moved the
+trunk cells off the Metal4 straps but left 77 router markers on the trunks,
+between the via stacks of trunk buffers that a routed design with its other
+wires fixed has no room for. A probe in the same record routed the 1,198
+trunks alone, first, on the global-routed database, with 2 markers left.
+This pass makes that the trunk stage and puts the stage into the chain: it
+takes the closure round's database (``10_final``), takes every wire away,
+makes new global routes, routes the trunks alone on Metal4 and Metal5, then
+every other net around them, and the setup ECO takes its database
+(``11_trunk``). It ran in a clone on branch ``trunks-first`` with a copy of
+the seventh pass's build folder, so every stage up to ``10_final``
+(closure-4) kept its key, at 12 threads.
+
+Changes
+-------
+
+- ``flow/trunk_route.tcl``: the trunk cells off the straps as in trunk-4
+  (211 cells with a pin under or beside a strap, 191 mirrored, 20 moved,
+  the largest move 44.58 um), every wire destroyed (96,975 nets), new
+  global routes with the settings of ``flow/global_route.tcl`` and the
+  macro edge regions below, pin access with the signal range, then the
+  first pass in a process of its own.
+- ``flow/trunk_pass.tcl``: a ``first`` mode that routes the trunk nets alone
+  on Metal4 and Metal5 with every other net's guides held back for the pass
+  (852,573 guides of 95,937 nets) and written again after it; Metal4 strips
+  of 0.45 um along the macros' top and bottom edges as obstructions of the
+  trunk passes alone.
+- ``flow/trunk_cleanup.tcl``: the others pass (trunks fixed, every other
+  net routable, 64 iterations) must end with 0 markers; mend rounds follow
+  only if the first pass left markers on the trunks; then antennas and
+  fill.
+- ``flow/eco_setup.tcl`` and ``flow/flow.mk``: the setup ECO takes
+  ``11_trunk``; ``make trunk`` builds the stage.
+
+Macro edges, in the order tried
+-------------------------------
+
+Each line is one run of the first part of the stage (``11_trunk_layers``).
+
+1. Probe on the global-routed database with the closure round's guides
+   (``7_groute``, 40 iterations instead of 5): the 2 markers of the probe
+   stayed through iteration 40, a short of ``clknet_1_0_3_clk_regs`` with
+   VDD on Metal4 at x = 419.5 um, y = 593.7 to 596.7 um, inside the top
+   edge of ``u_moments.u_moment2.u_macro`` (up to y = 596.74 um). Its guide
+   came along Metal5 over the macro's top tile row (590.4 to 597.6 um) and
+   turned to Metal4 in that row, where the macro's Metal4 pins and
+   obstructions reach to its edge.
+2. New global routes with no Metal4 capacity between the top edge's tile
+   row and the row above it, and between the row below a bottom edge's row
+   and that row, over every tile column that touches a macro: global
+   routing ran 50 extra iterations, then dropped the clock rule of
+   ``clknet_1_0_3_clk_regs`` (GRT-0273) and started again; stopped. The
+   regions had cut the vertical streets beside the macros.
+3. The same, over the tile columns that a macro covers in full: global
+   routing converged (14 extra iterations, overflow 0, 3 min 27 s); the
+   first pass went 3,495, 149, 43, 18, ... 2 markers in 336 s, a Metal
+   Spacing of the same net against the macro at x = 440.06 um, y = 596.74
+   to 597.095 um: the router took the Metal5 track at y = 597.24 um, just
+   below the guide's row, and turned down there.
+4. With the Metal4 strips as well: 4 markers in 355 s, the same place
+   (x = 437.66 um), against VSS and shorting the strip.
+5. Two tile rows of Metal4 above the top edges and below the bottom edges:
+   global routing did not converge in 45 extra iterations; stopped.
+   Two rows above the top edges and one below the bottom edges: at 47
+   extra iterations it dropped the clock rule of the same net and started
+   again; stopped.
+6. One row of Metal4 at each edge, and no Metal5 capacity along the row
+   above a top edge's row over the macro: global routing converged (20
+   extra iterations, overflow 0, 5 min 22 s); the first pass went 3,538,
+   120, 43, 16, 16, 0 markers in 296 s. This is the stage as committed.
+
+The routes of run 4 showed the cause of runs 3 and 4: up to eight trunks
+with the clock rule's double spacing run together along the top edge of
+``u_moment2``, from a cluster of clock buffers at its north-east corner
+(x = 800 to 850 um) to a turn north at x = 430 to 440 um, on Metal5 tracks
+from y = 597.24 to 610.68 um. The row above the edge's row held them in the
+global routes, and the detailed router needed one track more than that row
+has. With Metal5 taken from that row over the macro, the bundle runs a tile
+or more from the edge.
