@@ -75,15 +75,21 @@ Each item stands in ``signoff/pending`` with its figure, cause and the
 attempts made on it.
 
 * 2,233 clock trunk segments off Metal4 and Metal5 beyond pin access
-  (``make acceptance``). The trunk stage (``make trunk-trial``) took the
-  count to 0, but sign-off found 106 shorts between trunks and the Metal4
-  supply straps on its database (signoff-12), so it is not part of the
-  final database. Its second version, with the trunk cells moved off the
-  straps and routing passes alternating between trunks and other nets
-  (trunk-4), left 77 router markers on the trunks after two rounds, most
-  between the two via stacks of one trunk buffer.
+  (``make acceptance``). The trunk stage (``make trunk-trial``) is not part
+  of the final database: its first version took the count to 0, but
+  sign-off found 106 shorts between trunks and the Metal4 supply straps on
+  its database (signoff-12); its second version, with the trunk cells moved
+  off the straps and routing passes alternating between trunks and other
+  nets (trunk-4), left 77 router markers on the trunks; its third, with
+  the trunks routed first and every other net around them (trunk-5), ended
+  its routing with 0 markers and 0 trunk segments off those layers, but
+  after its antenna passes two trunk nets were no longer connected.
 * Three mutants survive, one proved equivalent outside sign-off.
-* Not run: the kit's extra DRC and density rules (sign-off leaves them out
-  above 10,000 cells), and ``make signoff`` in one piece from a clean
+* The kit's density deck (``make kit-density``, outside sign-off, which
+  leaves it out above 10,000 cells) fails on the final GDS: the block has
+  no metal fill, and Metal1 to Metal5 cover 31.1, 19.8, 26.2, 18.3 and
+  13.0% against a minimum of 35%, TopMetal1 10.9% against 25%.
+* Not run: the kit's extra DRC rules (sign-off leaves them out above
+  10,000 cells), and ``make signoff`` in one piece from a clean
   checkout with the closure round and the setup ECO (the whole flow takes
   about 9 h; the last clean-checkout run, at commit ad8b9b6, preceded both).

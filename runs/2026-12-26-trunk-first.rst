@@ -6,13 +6,19 @@ trunk cells off the Metal4 straps but left 77 router markers on the trunks,
 between the via stacks of trunk buffers that a routed design with its other
 wires fixed has no room for. A probe in the same record routed the 1,198
 trunks alone, first, on the global-routed database, with 2 markers left.
-This pass makes that the trunk stage and puts the stage into the chain: it
-takes the closure round's database (``10_final``), takes every wire away,
-makes new global routes, routes the trunks alone on Metal4 and Metal5, then
-every other net around them, and the setup ECO takes its database
-(``11_trunk``). It ran in a clone on branch ``trunks-first`` with a copy of
-the seventh pass's build folder, so every stage up to ``10_final``
-(closure-4) kept its key, at 12 threads.
+This pass makes that the trunk stage: it takes the closure round's database
+(``10_final``), takes every wire away, makes new global routes, routes the
+trunks alone on Metal4 and Metal5, then every other net around them, then
+the antenna passes and fill (``11_trunk``). It ran in a clone on branch
+``trunks-first`` (commits 64775de to f4df4f1, one commit for each macro edge
+attempt below; trunk-5 is the run at f4df4f1) with a copy of the seventh pass's build folder, so every stage
+up to ``10_final`` (closure-4) kept its key, at 12 threads, with the setup
+ECO set to take ``11_trunk``. The routing reached 0 router markers with
+every trunk on Metal4 and Metal5, but after the antenna passes two trunk
+nets were no longer connected and the stage stopped, so the trunk stage
+stays a trial (``make trunk-trial``) and the setup ECO takes ``10_final``
+again, with ``flow/eco_setup.tcl`` and ``flow/trunk_layers.tcl`` as at
+commit 97c0e25; the final database keeps its stage keys.
 
 Changes
 -------
@@ -32,8 +38,8 @@ Changes
   net routable, 64 iterations) must end with 0 markers; mend rounds follow
   only if the first pass left markers on the trunks; then antennas and
   fill.
-- ``flow/eco_setup.tcl`` and ``flow/flow.mk``: the setup ECO takes
-  ``11_trunk``; ``make trunk`` builds the stage.
+- ``flow/eco_setup.tcl`` and ``flow/flow.mk`` (for this run only): the
+  setup ECO took ``11_trunk``; that is undone, as above.
 
 Macro edges, in the order tried
 -------------------------------
@@ -80,3 +86,65 @@ from y = 597.24 to 610.68 um. The row above the edge's row held them in the
 global routes, and the detailed router needed one track more than that row
 has. With Metal5 taken from that row over the macro, the bundle runs a tile
 or more from the edge.
+
+Result (trunk-5, commit f4df4f1)
+--------------------------------
+
+First part (``11_trunk_layers``, 875 s): the moves and new global routes
+(overflow 0), pin access, then the first pass: 1,198 trunk nets on Metal4
+and Metal5 with 95,937 other nets held back, 3,538, 120, 43, 16, 16 and 0
+router markers in 296 s; wire 83,307 um on Metal4 and 98,734 um on
+Metal5, none on Metal1 to Metal3 beyond the pin stacks. ``scripts/acceptance.tcl``
+on that database (``THREADS=2``, outside make)::
+
+    clock nets: 3332, trunk 1198, leaf 2134
+    minimum-area patches off Metal4 and Metal5 on trunk nets, not counted: 9132
+    pin access segments below Metal4 on trunk nets, within 1.00 um of their pin: 0
+    clock trunk segments off Metal4 and Metal5: 0
+    padding violations: 0
+    reserved Metal5 track overlaps: 0
+    acceptance: PASS
+
+Second part (``11_trunk``): the others pass, trunks fixed and every other
+net routable, went 54,081, 22,020, 17,908, 1,055, 60, 21, 21, 7, 6, 4, 4,
+4, 4 and 0 markers in 4,765 s (the closure round's full reroute took
+6,120 s for its routing); 6,210,058 um of wire, 3,176 um of it on
+TopMetal1. The antenna passes then found 136 nets over the ratio, one of
+them the trunk ``clknet_3_6_1_clk`` (253.8 against 200 on Metal4), added
+255 diodes, left 4 nets, added 6 diodes and left none. The stage's check
+that every net is routed then failed::
+
+    [WARNING ODB-0232] Net clknet_3_2_0_u_label_table.u_map_gate.u_cell_clone4_gclk is not routed.
+    [WARNING ODB-0232] Net clknet_7_98_0_clk_regs is not routed.
+    Error: trunk_cleanup.tcl, 111 unrouted nets after the trunk passes
+
+Both are trunk nets, fixed through the antenna passes, and neither was on
+an antenna list; the database after the others pass (``11_trunk_clean_0``)
+is fully routed. No timing was read and nothing after ``11_trunk`` ran.
+
+Kit density rules on the final GDS
+----------------------------------
+
+Sign-off leaves the kit's density rules out above 10,000 cells. The kit's
+deck ran on the final database's GDS (the seventh pass's ``12_final.gds``,
+signoff-13) with the command that ``make kit-density`` now runs, at 2
+threads, in 1,516 s::
+
+    run_drc.py --path=12_final.gds --topcell=kdet --density_only --density_thr=2
+
+Its figures over the block (minimum and maximum in brackets)::
+
+    Activ      35.67%  [35, 55]
+    GatPoly    19.64%  [15, -]
+    Metal1     31.09%  [35, 60]
+    Metal2     19.81%  [35, 60]
+    Metal3     26.15%  [35, 60]
+    Metal4     18.34%  [35, 60]
+    Metal5     12.97%  [35, 60]
+    TopMetal1  10.89%  [25, 70]
+    TopMetal2   0.00%  [25, 70]
+    Violated rules: M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c, TM2.c,
+                    M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h
+
+The flow inserts no metal fill, so every metal stays under its minimum;
+TopMetal2 is the chip's layer. The kit's extra DRC rules were not run.

@@ -79,6 +79,13 @@ eco-3       final     +0.147      0.000       +0.031     0          0      n/a  
 signoff-13  final     +0.147      0.000       +0.031     0          0      1.655       make signoff --record, PASS
 signoff-14  final     +0.147      0.000       +0.031     0          0      1.655       release run, PASS
 trunk-4     final     n/a         n/a         n/a        0          n/a    n/a         stopped: 77 trunk markers left
+probe-40    groute    n/a         n/a         n/a        n/a        n/a    n/a         trunks alone, 40 it.: 2 markers
+trunk-5a    final     n/a         n/a         n/a        no conv.   n/a    n/a         streets cut, stopped (GRT-0273)
+trunk-5b    final     n/a         n/a         n/a        0          n/a    n/a         first pass: 2 markers, stopped
+trunk-5c    final     n/a         n/a         n/a        0          n/a    n/a         with strips: 4 markers, stopped
+trunk-5d    final     n/a         n/a         n/a        no conv.   n/a    n/a         two rows at both edges, stopped
+trunk-5e    final     n/a         n/a         n/a        no conv.   n/a    n/a         two rows at top edges, stopped
+trunk-5     final     n/a         n/a         n/a        0          0      n/a         routed, 2 trunks open after ant.
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -159,6 +166,19 @@ the trunks (Metal4, at 33 places, most between the two via stacks of one
 trunk buffer), about as many as the first (82), and the run was stopped
 at the start of the second round's others pass. No timing was
 read and nothing after ``11_trunk`` ran.
+
+probe-40 and trunk-5a to trunk-5 are the ninth pass
+(``2026-12-26-trunk-first.rst``), in a clone with a copy of the seventh
+pass's build folder at 12 threads. probe-40 routed the trunks alone for 40
+iterations on the global-routed database (``7_groute``) with the other
+nets' guides taken away, outside the flow. trunk-5a to trunk-5e are the
+trunk stage's first part with the macro edge regions that the record
+lists, stopped at global routing or after the first pass; trunk-5 is the
+stage at commit f4df4f1: the first pass and the others pass ended with 0
+router markers and 0 trunk segments off Metal4 and Metal5, and the stage
+stopped after its antenna passes on two trunk nets that were no longer
+connected. DRC there is the router's count before the antenna passes.
+Overflow is the global router's. No timing was read.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
