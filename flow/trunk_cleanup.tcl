@@ -1,5 +1,6 @@
 # Trunk stage, second part: the other nets routed around the trunks, then
 # mend rounds if the first pass left markers on the trunks, antennas and fill
+# This script only starts processes and reads their counts.
 # Each routing pass runs in an openroad process of its own
 # (flow/trunk_pass.tcl). The router neither reports nor repairs a violation
 # between two FIXED or supply shapes: on the trunk-3 trial a cleanup pass
@@ -15,17 +16,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/trunk_layers.tcl
-source $::env(FLOW_DIR)/eco_procs.tcl
-set antenna_passes 3
 set mend_rounds 3
 set start [clock seconds]
-
-proc router_markers {report} {
-    set handle [open $report]
-    set markers [regexp -all -line -nocase {^\s*violation type} [read $handle]]
-    close $handle
-    return $markers
-}
 
 proc trunk_pass {mode in out name iterations} {
     global build reports
@@ -89,29 +81,53 @@ for {set round 1} {!$mended && $round <= $mend_rounds} {incr round} {
 if {!$mended} { error "trunk markers left after $mend_rounds mend rounds (reports/trunk_mend_*)" }
 puts "trunk cleanup passes: [expr {[clock seconds] - $start}] s, database $current"
 
-# Antennas
-# A full reroute leaves antenna nets (40 after the closure round's reroute
-# on the seventh pass). Diodes go in with the fill taken out. The trunks stay FIXED until the antenna passes are done:
-# marked ROUTED before them, they lost their wires in the antenna pass's
-# routing.
-read_db $build/$current.odb
-set block [ord::get_db_block]
-set trunks [trunk_nets {clk reg_clk}]
-foreach report [glob -nocomplain $reports/trunk*_antenna*] { file delete $report }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
-apply_padding
-remove_fillers
-set remaining [routed_antenna_passes trunk "the cleanup pass stopped in its antenna passes"]
-if {$remaining} { error "$remaining antenna nets after the trunk cleanup pass" }
-foreach report [glob -nocomplain $reports/trunk*_antenna_drc.rpt] {
-    set markers [router_markers $report]
-    if {$markers} { error "$markers router violations in [file tail $report]" }
+# Antennas, in processes of their own (flow/trunk_antenna.tcl). A trunk
+# that the antenna passes changed loses its wire there, a trunks pass
+# routes it again on Metal4 and Metal5, an others pass mends what that
+# leaves, and the antenna passes run again, a bounded number of times.
+set antenna_rounds 3
+proc antenna_round {in out name} {
+    global build reports
+    set ::env(TRUNK_ANTENNA_IN) $in
+    set ::env(TRUNK_ANTENNA_OUT) $out
+    set ::env(TRUNK_ANTENNA_NAME) $name
+    set log $build/logs/11_${name}.log
+    file delete -force $reports/${name}_trunks.txt
+    if {[catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/trunk_antenna.tcl >& $log}]} {
+        exec tail -30 $log >@ stdout
+        error "antenna passes $name stopped (log [file tail $log])"
+    }
+    exec grep -E "^$name" $log >@ stdout
+    set handle [open $reports/${name}_trunks.txt]
+    set changed [string trim [read $handle]]
+    close $handle
+    return $changed
 }
-foreach net $trunks { set_wire_type $net ROUTED }
-if {![$block designIsRouted 1]} { error "unrouted nets after the trunk passes" }
 
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+set done 0
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set changed [antenna_round $current 11_trunk_antenna_$round trunk_antenna_$round]
+    set current 11_trunk_antenna_$round
+    if {!$changed} { set done 1; break }
+    set counts [trunk_pass trunks $current 11_trunk_reroute_$round trunk_reroute_$round 8]
+    set left [trunk_markers $counts]
+    if {$left} { error "trunk_reroute_$round: $left markers on the trunks: $counts" }
+    set current 11_trunk_reroute_$round
+    set total 0
+    dict for {class count} $counts { incr total $count }
+    if {$total} {
+        set counts [trunk_pass others $current 11_trunk_reclean_$round trunk_reclean_$round 64]
+        others_clean $counts trunk_reclean_$round
+        set current 11_trunk_reclean_$round
+    }
+    puts "trunk antenna round $round: $changed trunks routed again, [expr {[clock seconds] - $start}] s"
+}
+if {!$done} { error "trunks still changed by the antenna passes after $antenna_rounds rounds" }
+
+# Trunks ROUTED, checks and fill (flow/trunk_finish.tcl)
+set ::env(TRUNK_FINISH_IN) $current
+if {[catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/trunk_finish.tcl >& $build/logs/11_trunk_finish.log}]} {
+    exec tail -30 $build/logs/11_trunk_finish.log >@ stdout
+    error "the trunk stage's last step stopped (log 11_trunk_finish.log)"
+}
 puts "trunk cleanup and antennas: [expr {[clock seconds] - $start}] s"
-write_db $build/11_trunk.odb
