@@ -83,7 +83,8 @@ attempts made on it.
   nets (trunk-4), left 77 router markers on the trunks; its third, with
   the trunks routed first and every other net around them (trunk-5), ended
   its routing with 0 markers and 0 trunk segments off those layers, but
-  after its antenna passes two trunk nets were no longer connected.
+  its antenna passes then took two trunk nets' wires away, and routing
+  them again after the other nets left markers on the trunks.
 * Three mutants survive, one proved equivalent outside sign-off.
 * The kit's density deck (``make kit-density``, outside sign-off, which
   leaves it out above 10,000 cells) fails on the final GDS: the block has

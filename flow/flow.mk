@@ -135,9 +135,10 @@ $(BUILD_DIR)/10_final.odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
 # routed again, trunk cells off the Metal4 straps, the clock trunks first,
 # alone on Metal4 and Metal5, then every other net around them, each routing
 # pass in a process of its own (flow/trunk_pass.tcl). On trunk-5 the routing
-# ended with 0 markers and every trunk on Metal4 and Metal5, but after the
-# antenna passes two trunk nets were no longer connected
-# (runs/2026-12-26-trunk-first.rst).
+# ended with 0 markers and every trunk on Metal4 and Metal5, but the
+# antenna passes then took two trunk nets' wires away; routing such trunks
+# again after the other nets (flow/trunk_antenna.tcl) left markers on them
+# in a probe (runs/2026-12-26-trunk-first.rst).
 $(BUILD_DIR)/11_trunk_layers.odb: $(KEYS)/trunk_layers.key | $(BUILD_DIR)/10_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_layers)
 

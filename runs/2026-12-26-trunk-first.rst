@@ -122,6 +122,51 @@ Both are trunk nets, fixed through the antenna passes, and neither was on
 an antenna list; the database after the others pass (``11_trunk_clean_0``)
 is fully routed. No timing was read and nothing after ``11_trunk`` ran.
 
+A probe ran the same antenna passes on ``11_trunk_clean_0`` outside make
+(``routed_antenna_passes`` of ``flow/eco_procs.tcl`` with the trunks
+fixed, as the stage does) and compared each trunk net's wire before and
+after. It found the same 136, 4 and 0 antenna nets and three trunks
+changed: ``clknet_3_6_1_clk`` took the diode ``ANTENNA_350`` and was routed
+again by the router in the antenna pass (530 wire codes before, 764
+after), and the two nets above lost their wires and have none, with their
+39 guides still in place. ``scripts/acceptance.tcl`` on the probe's
+database::
+
+    MISSING: routing of 2 clock trunk nets: clknet_3_2_0_u_label_table.u_map_gate.u_cell_clone4_gclk, clknet_7_98_0_clk_regs
+    pin access segments below Metal4 on trunk nets, within 1.00 um of their pin: 3
+    clock trunk segments off Metal4 and Metal5: 18
+    acceptance: FAIL (counts 18 0 0, 1 missing)
+
+The 18 segments are the rerouted ``clknet_3_6_1_clk`` on Metal2 and
+Metal3. So the antenna passes, though they hold the trunks fixed, can
+route a trunk that takes a diode on the signal range and can leave other
+trunks without wires. Commit c4e3857 runs the antenna passes in a process
+of their own (``flow/trunk_antenna.tcl``): a trunk whose wire or pins they
+change loses its wire, a trunks pass routes it again on Metal4 and Metal5
+and an others pass mends the rest, up to three rounds; the last step
+(``flow/trunk_finish.tcl``) checks that every net is routed and none is
+over the antenna ratio, and adds fill.
+
+That mend was tried on the probe's database with the three trunks'
+wires taken away: a trunks pass (``flow/trunk_pass.tcl``, 8 iterations,
+every other net fixed) went 110, 84, 72, 38, 25, 25, 15, 15, 15 markers
+in about 40 minutes. Of the 15, five lie on trunks alone or against the
+supply: ``clknet_3_6_1_clk`` (the trunk with the diode) shorts VDD twice
+and one of the Metal4 strips, and ``clknet_7_72_0_clk_regs`` and
+``clkdelay_211_net`` have a spacing marker each on their own; the other
+ten are trunks against fixed signal wires. As in trunk-4, a trunk routed
+again after the other nets finds no clean room, and the stage as committed
+stops there (``trunk_reroute_1``). The copy of the stage's own antenna
+step (``flow/trunk_antenna.tcl``) that ran beside it on
+``11_trunk_clean_0`` was stopped after its passes; its count of changed
+trunks is below.
+
+Next attempt: the trunks' own antenna nets repaired in the first pass,
+while the trunks are alone, with their diodes kept off the Metal4 straps
+as the trunk cells are, and the cause found for the two trunk wires that
+the signal antenna passes took away, so that those passes leave the trunks
+as they are.
+
 Kit density rules on the final GDS
 ----------------------------------
 

@@ -86,6 +86,8 @@ trunk-5c    final     n/a         n/a         n/a        0          n/a    n/a  
 trunk-5d    final     n/a         n/a         n/a        no conv.   n/a    n/a         two rows at both edges, stopped
 trunk-5e    final     n/a         n/a         n/a        no conv.   n/a    n/a         two rows at top edges, stopped
 trunk-5     final     n/a         n/a         n/a        0          0      n/a         routed, 2 trunks open after ant.
+probe-ant   final     n/a         n/a         n/a        n/a        n/a    n/a         antenna passes: 3 trunks changed
+probe-mend  final     n/a         n/a         n/a        n/a        15     n/a         3 trunks routed again: 5 on trunks
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -178,7 +180,11 @@ stage at commit f4df4f1: the first pass and the others pass ended with 0
 router markers and 0 trunk segments off Metal4 and Metal5, and the stage
 stopped after its antenna passes on two trunk nets that were no longer
 connected. DRC there is the router's count before the antenna passes.
-Overflow is the global router's. No timing was read.
+probe-ant ran trunk-5's antenna passes again on its routed database
+outside make and compared the trunks' wires; probe-mend took the three
+changed trunks' wires away and ran a trunks pass with every other net
+fixed (DRC is its router count). Overflow is the global router's. No
+timing was read.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
