@@ -11,8 +11,8 @@ This pass makes that the trunk stage: it takes the closure round's database
 trunks alone on Metal4 and Metal5, then every other net around them, then
 the antenna passes and fill (``11_trunk``). It ran in a clone on branch
 ``trunks-first`` (commits 64775de to f4df4f1, one commit for each macro edge
-attempt below; trunk-5 is the run at f4df4f1) with a copy of the seventh pass's build folder, so every stage
-up to ``10_final`` (closure-4) kept its key, at 12 threads, with the setup
+attempt below; trunk-5 is the run at f4df4f1) with a copy of the
+seventh pass's build folder, so every stage up to ``10_final`` (closure-4) kept its key, at 12 threads, with the setup
 ECO set to take ``11_trunk``. The routing reached 0 router markers with
 every trunk on Metal4 and Metal5, but after the antenna passes two trunk
 nets were no longer connected and the stage stopped, so the trunk stage
@@ -69,10 +69,10 @@ Each line is one run of the first part of the stage (``11_trunk_layers``).
 4. With the Metal4 strips as well: 4 markers in 355 s, the same place
    (x = 437.66 um), against VSS and shorting the strip.
 5. Two tile rows of Metal4 above the top edges and below the bottom edges:
-   global routing did not converge in 45 extra iterations; stopped.
-   Two rows above the top edges and one below the bottom edges: at 47
-   extra iterations it dropped the clock rule of the same net and started
-   again; stopped.
+   global routing had not converged after 45 extra iterations when it was
+   stopped. Two rows above the top edges and one below the bottom edges:
+   after 50 extra iterations it dropped the clock rule of the same net
+   (GRT-0273) and started again; stopped.
 6. One row of Metal4 at each edge, and no Metal5 capacity along the row
    above a top edge's row over the macro: global routing converged (20
    extra iterations, overflow 0, 5 min 22 s); the first pass went 3,538,
@@ -150,16 +150,25 @@ over the antenna ratio, and adds fill.
 That mend was tried on the probe's database with the three trunks'
 wires taken away: a trunks pass (``flow/trunk_pass.tcl``, 8 iterations,
 every other net fixed) went 110, 84, 72, 38, 25, 25, 15, 15, 15 markers
-in about 40 minutes. Of the 15, five lie on trunks alone or against the
-supply: ``clknet_3_6_1_clk`` (the trunk with the diode) shorts VDD twice
-and one of the Metal4 strips, and ``clknet_7_72_0_clk_regs`` and
+in 2,438 s (classes: trunk-supply 2, trunk alone 3, trunk-signal 10).
+Of the 15, five lie on trunks alone or against the supply:
+``clknet_3_6_1_clk`` (the trunk with the diode) shorts VDD twice and one of the Metal4 strips, and ``clknet_7_72_0_clk_regs`` and
 ``clkdelay_211_net`` have a spacing marker each on their own; the other
 ten are trunks against fixed signal wires. As in trunk-4, a trunk routed
 again after the other nets finds no clean room, and the stage as committed
-stops there (``trunk_reroute_1``). The copy of the stage's own antenna
-step (``flow/trunk_antenna.tcl``) that ran beside it on
-``11_trunk_clean_0`` was stopped after its passes; its count of changed
-trunks is below.
+stops there (``trunk_reroute_1``).
+
+The stage's own antenna step (``flow/trunk_antenna.tcl``, commit c4e3857) ran beside it on ``11_trunk_clean_0`` from a copy of
+``flow/trunk_cleanup.tcl`` that starts at the antenna rounds, outside
+make; it found the same antenna counts and named the same three trunks::
+
+    trunk_antenna_1 antenna pass 2: antenna nets 0
+    trunk_antenna_1: trunk clknet_3_6_1_clk changed in the antenna passes (wire changed), unrouted
+    trunk_antenna_1: trunk clknet_3_2_0_u_label_table.u_map_gate.u_cell_clone4_gclk changed in the antenna passes (no wire), unrouted
+    trunk_antenna_1: trunk clknet_7_98_0_clk_regs changed in the antenna passes (no wire), unrouted
+    trunk_antenna_1: 3 trunk nets to route again
+
+It was stopped in its trunks pass, which repeats the probe above.
 
 Next attempt: the trunks' own antenna nets repaired in the first pass,
 while the trunks are alone, with their diodes kept off the Metal4 straps
