@@ -170,21 +170,22 @@ make; it found the same antenna counts and named the same three trunks::
 
 It was stopped in its trunks pass, which repeats the probe above.
 
-Where the two trunks lost their wires, the antenna passes had placed
-diodes of signal nets among the trunks' sink buffers: ``ANTENNA_280`` (on
-``net19598``) at (1633.44, 1111.32) um, between ``clkbuf_leaf_327_clk_regs``
-at 1627.20 um and ``clkbuf_leaf_35_..._clone4_gclk`` at 1634.88 um in the
-same row, and ``ANTENNA_34`` (on ``net13409``) at (1593.12, 1111.32) um,
-both inside the boxes of both nets' pins (from the probe's database). The
-legalizer places diodes without regard to wires, so a diode can land on a
-trunk's via stack; that is the likely cause, not yet shown.
+The cause of the two lost wires is not found. Checked on the databases
+before (``11_trunk_clean_0``) and after (the probe's) the antenna passes:
+none of the two nets' cells moved (their seven buffers each keep place and
+orientation), and none of the 606 diodes of the design lies within 0.4 um
+of a wire or via of either net as routed before the passes. Diodes of
+signal nets did land among their sink buffers (``ANTENNA_280`` at
+(1633.44, 1111.32) um and ``ANTENNA_34`` at (1593.12, 1111.32) um), but
+not on their wires.
 
 Next attempt: the trunks' own antenna nets repaired in the first pass,
 while the trunks are alone, with their diodes kept off the Metal4 straps
-as the trunk cells are, and the signal antenna passes' diodes kept off the
-trunks' via stacks (placement blockages over the stacks while they are
-legalized), once that cause is shown, so that those passes leave the trunks
-as they are.
+as the trunk cells are, and the cause found for the two trunk wires that
+the signal antenna passes took away (the next probe: one antenna pass at a
+time, with the trunks' wires compared after the diode insertion, after
+the legalization and after the routing), so that those passes leave the
+trunks as they are.
 
 Kit density rules on the final GDS
 ----------------------------------
