@@ -170,22 +170,33 @@ make; it found the same antenna counts and named the same three trunks::
 
 It was stopped in its trunks pass, which repeats the probe above.
 
-The cause of the two lost wires is not found. Checked on the databases
-before (``11_trunk_clean_0``) and after (the probe's) the antenna passes:
-none of the two nets' cells moved (their seven buffers each keep place and
-orientation), and none of the 606 diodes of the design lies within 0.4 um
-of a wire or via of either net as routed before the passes. Diodes of
-signal nets did land among their sink buffers (``ANTENNA_280`` at
-(1633.44, 1111.32) um and ``ANTENNA_34`` at (1593.12, 1111.32) um), but
-not on their wires.
+A third probe ran the first antenna pass in steps on
+``11_trunk_clean_0`` and compared the trunks' wires after each::
+
+    step check: 0 trunks changed
+    step repair: clknet_3_6_1_clk 530 7 -> none 8
+    step legalize: clknet_3_6_1_clk 530 7 -> none 8
+    step route: clknet_3_6_1_clk 530 7 -> 764 8
+
+(wire codes and pins). So ``repair_antennas`` itself takes the wire of a
+net that it gives a diode, fixed or not, and the router then routes that
+net on the signal range; that is how ``clknet_3_6_1_clk`` left Metal4 and
+Metal5. The two other trunks were still whole after the first pass
+(router 2,646 to 0 markers, the same counts as in the stage), so they lost
+their wires in the second pass, which put 6 diodes on 4 nets, two of them
+(``ANTENNA_604`` and ``ANTENNA_605``, on ``net11039``) inside the box of
+``clknet_3_2_0_u_label_table.u_map_gate.u_cell_clone4_gclk``'s pins; which
+step of that pass took them is not yet found. Checked as well: none of
+the two nets' cells moved, and none of the 606 diodes lies within 0.4 um
+of their wires as routed before the passes.
 
 Next attempt: the trunks' own antenna nets repaired in the first pass,
 while the trunks are alone, with their diodes kept off the Metal4 straps
-as the trunk cells are, and the cause found for the two trunk wires that
-the signal antenna passes took away (the next probe: one antenna pass at a
-time, with the trunks' wires compared after the diode insertion, after
-the legalization and after the routing), so that those passes leave the
-trunks as they are.
+as the trunk cells are (a trunk's diode needs the trunk routed again, and
+only a trunks pass keeps it on Metal4 and Metal5), and the step of the
+second signal antenna pass found that took two trunk wires away (the same
+stepwise probe for the second pass), so that those passes leave the trunks
+as they are.
 
 Kit density rules on the final GDS
 ----------------------------------
