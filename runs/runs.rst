@@ -88,6 +88,7 @@ trunk-5e    final     n/a         n/a         n/a        no conv.   n/a    n/a  
 trunk-5     final     n/a         n/a         n/a        0          0      n/a         routed, 2 trunks open after ant.
 probe-ant   final     n/a         n/a         n/a        n/a        n/a    n/a         antenna passes: 3 trunks changed
 probe-mend  final     n/a         n/a         n/a        n/a        15     n/a         3 trunks routed again: 5 on trunks
+probe-step  final     n/a         n/a         n/a        n/a        0      n/a         1st antenna pass in steps
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -183,7 +184,9 @@ connected. DRC there is the router's count before the antenna passes.
 probe-ant ran trunk-5's antenna passes again on its routed database
 outside make and compared the trunks' wires; probe-mend took the three
 changed trunks' wires away and ran a trunks pass with every other net
-fixed (DRC is its router count). Overflow is the global router's. No
+fixed (DRC is its router count); probe-step ran the first antenna pass
+in steps and compared the trunks' wires after each (DRC is its router
+count). Overflow is the global router's. No
 timing was read.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
