@@ -48,7 +48,7 @@ foreach net $trunks { dict set before [$net getName] [wire_signature $net] }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
 apply_padding
 remove_fillers
-set remaining [routed_antenna_passes $name "the antenna passes stopped ($name)"]
+set remaining [trunk_antenna_passes $name "the antenna passes stopped ($name)" $trunks]
 if {$remaining} { error "$remaining antenna nets after the antenna passes ($name)" }
 foreach report [glob -nocomplain $reports/${name}*_antenna_drc.rpt] {
     set markers [router_markers $report]

@@ -76,6 +76,11 @@ proc trunk_nets {ports} {
 proc set_wire_type {net wire_type} {
     set wire [$net getWire]
     if {$wire eq "NULL"} return
+    encode_wire $wire [wire_operations $wire] $wire_type
+}
+
+# A wire as a list of operations, which encode_wire writes again
+proc wire_operations {wire} {
     set rects {}
     set length [$wire length]
     for {set index 0} {$index < $length} {incr index} {
@@ -143,11 +148,18 @@ proc set_wire_type {net wire_type} {
                 lappend operations [list bterm [$decoder getBTerm]]
             } \
             $::odb::dbWireDecoder_RULE {
-                error "net [$net getName]: rule without a path"
+                error "net [[$wire getNet] getName]: rule without a path"
             }
         set opcode [$decoder next]
     }
+    return $operations
+}
 
+proc encode_wire {wire operations wire_type} {
+    if {![info exists ::wire_decoder]} {
+        set ::wire_decoder [odb::dbWireDecoder]
+        set ::wire_encoder [odb::dbWireEncoder]
+    }
     set encoder $::wire_encoder
     array set junctions {}
     $encoder begin $wire
@@ -205,6 +217,30 @@ proc routed_nets_except {excluded} {
     return $nets
 }
 
+# Every guide of the nets given, held back from a routing pass, and written
+# again after it: the router leaves a net without guides unrouted. Returns
+# the held guides as {net layer via_layer box congested jumper to_term}.
+proc hold_all_guides {nets} {
+    set held {}
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            lappend held [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+            odb::dbGuide_destroy $guide
+        }
+    }
+    return $held
+}
+
+proc restore_all_guides {held} {
+    foreach entry $held {
+        lassign $entry net layer via_layer box congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+    }
+}
+
 # Guides above a layer, held back from a routing pass and written again
 # after it. The router also wants each net's guides connected (DRT-0218 on
 # 28 nets when they were only taken away), so each held guide leaves a
@@ -242,4 +278,63 @@ proc restore_guides {held} {
         $guide setIsJumper $jumper
         $guide setIsConnectedToTerm $to_term
     }
+}
+
+# Antenna passes that keep the trunks' wires
+# repair_antennas also takes the wires of nets that it gives no diode: on
+# trunk-5's routed database the second antenna pass left two trunks
+# (clknet_7_98_0_clk_regs and clknet_3_2_0_u_label_table.u_map_gate.u_cell_clone4_gclk)
+# without wires, their pins and guides unchanged, right after
+# repair_antennas (runs/2026-12-26-trunk-first.rst), and the router then
+# left them unrouted. So each trunk's wire is kept as operations before
+# repair_antennas, and a trunk that lost its wire with its pins unchanged
+# gets it back, FIXED, before the diodes are legalized and the router runs.
+# A trunk that took a diode keeps no wire, as in antenna_pass of
+# flow/eco_procs.tcl.
+proc trunk_pins {net} {
+    return [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]]
+}
+
+proc trunk_antenna_pass {name trunks} {
+    global reports
+    set kept {}
+    foreach net $trunks {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { lappend kept [list $net [trunk_pins $net] [wire_operations $wire]] }
+    }
+    set before [cell_states]
+    repair_antennas -iterations 1 -ratio_margin 10
+    set written 0
+    set diodes 0
+    foreach entry $kept {
+        lassign $entry net pins operations
+        if {[$net getWire] ne "NULL"} continue
+        if {[trunk_pins $net] ne $pins} { incr diodes; continue }
+        encode_wire [odb::dbWire_create $net] $operations FIXED
+        incr written
+    }
+    puts "$name antenna pass: $written trunk wires written again, $diodes trunks with diodes"
+    legalize_changed $before
+    puts "$name antenna pass: [llength [changed_cells $before]] cells new or moved"
+    detailed_route -output_drc $reports/${name}_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# As routed_antenna_passes of flow/eco_procs.tcl, with trunk_antenna_pass
+proc trunk_antenna_passes {name resume_hint trunks} {
+    global reports antenna_passes
+    check_antennas -report_file $reports/${name}_routed_antennas.txt
+    set routed_antennas [ant::antenna_violation_count]
+    puts "$name routed: antenna nets $routed_antennas"
+    for {set pass 1} {$routed_antennas > 0 && $pass <= $antenna_passes} {incr pass} {
+        set pass_name [expr {$pass == 1 ? $name : "${name}_$pass"}]
+        if {[catch {trunk_antenna_pass $pass_name $trunks} message]} {
+            puts "$pass_name antenna pass stopped: $message"
+            puts $resume_hint
+            exit 1
+        }
+        check_antennas -report_file $reports/${pass_name}_antenna_check.txt
+        set routed_antennas [ant::antenna_violation_count]
+        puts "$pass_name antenna pass $pass: antenna nets $routed_antennas"
+    }
+    return $routed_antennas
 }

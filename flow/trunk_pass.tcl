@@ -1,8 +1,9 @@
 # One routing pass of the trunk stage, in an openroad process of its own
 # Started by flow/trunk_route.tcl and flow/trunk_cleanup.tcl with
 #   TRUNK_PASS       first: the trunk nets alone, on Metal4 and Metal5, on a
-#                    database without other wires, every other net's guides
-#                    held back for the pass;
+#                    database without other wires (the trunks unrouted, or
+#                    some of them after antenna diodes), every other net's
+#                    guides held back for the pass;
 #                    trunks: the trunk nets routable on Metal4 and Metal5
 #                    alone, every other wire FIXED;
 #                    others: the trunk nets FIXED, every other net routable
@@ -19,30 +20,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/trunk_layers.tcl
-
-# Every guide of the nets given, held back from a routing pass, and written
-# again after it: the router leaves a net without guides unrouted. Returns
-# the held guides as {net layer via_layer box congested jumper to_term}.
-proc hold_all_guides {nets} {
-    set held {}
-    foreach net $nets {
-        foreach guide [$net getGuides] {
-            lappend held [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-            odb::dbGuide_destroy $guide
-        }
-    }
-    return $held
-}
-
-proc restore_all_guides {held} {
-    foreach entry $held {
-        lassign $entry net layer via_layer box congested jumper to_term
-        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $to_term
-    }
-}
 
 set mode $::env(TRUNK_PASS)
 set name $::env(TRUNK_PASS_NAME)
@@ -134,9 +111,10 @@ if {$mode eq "first"} {
         if {[$net getWire] ne "NULL"} { error "$name: net [$net getName] has a wire before the first pass" }
         lappend others $net
     }
-    foreach net $trunks {
-        if {[$net getWire] ne "NULL"} { error "$name: trunk net [$net getName] has a wire before the first pass" }
-    }
+    # After antenna diodes (flow/trunk_diodes.tcl) the trunks that kept
+    # their wires are routable too, so that the router may move them for the
+    # ones that it routes again.
+    foreach net $trunks { set_wire_type $net ROUTED }
     set held_others [hold_all_guides $others]
     set held_guides [hold_guides_above $trunks $clock_max_layer]
     puts "$name: $clock_min_layer-$clock_max_layer for [llength $trunks] trunk nets alone, [llength $others] other nets held back with [llength $held_others] guides"

@@ -8,6 +8,12 @@
 # pass the cells with such a pin move sideways, out of a zone of the strap
 # and a margin on each side, with every other cell locked.
 
+# A trunk pin needs its stack's Via3 this far from a Metal4 strap's edge
+# (spacing 0.21 um and half the via's Metal4 enclosure, rounded up), on a
+# part of the pin at least a track wide
+set strap_margin 0.5
+set pin_free_width 0.48
+
 # Metal4 supply straps, as {x0 x1 y0 y1} in database units
 proc strap_zones {layer_name margin} {
     set block [ord::get_db_block]

@@ -14,11 +14,6 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/trunk_layers.tcl
 source $::env(FLOW_DIR)/trunk_place.tcl
-# A trunk pin needs its stack's Via3 this far from a Metal4 strap's edge
-# (spacing 0.21 um and half the via's Metal4 enclosure, rounded up), on a
-# part of the pin at least a track wide
-set strap_margin 0.5
-set pin_free_width 0.48
 # Iterations of the first pass
 set first_pass_iterations 40
 
@@ -126,16 +121,60 @@ pin_access
 write_db $build/11_trunk_placed.odb
 puts "trunk cells placed: [expr {[clock seconds] - $start}] s"
 
-# The first pass, in a process of its own (flow/trunk_pass.tcl)
-set ::env(TRUNK_PASS) first
-set ::env(TRUNK_PASS_IN) 11_trunk_placed
-set ::env(TRUNK_PASS_OUT) 11_trunk_layers
-set ::env(TRUNK_PASS_NAME) trunk_layers
-set ::env(TRUNK_PASS_ITER) $first_pass_iterations
-file delete -force $reports/trunk_layers_classes.txt
-if {[catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/trunk_pass.tcl >& $build/logs/11_trunk_layers_pass.log}]} {
-    exec tail -30 $build/logs/11_trunk_layers_pass.log >@ stdout
-    error "the trunks' first pass stopped (log 11_trunk_layers_pass.log)"
+# The first pass and the trunks' antenna diodes, each in a process of its
+# own (flow/trunk_pass.tcl, flow/trunk_diodes.tcl): after each first pass
+# the trunks over the antenna ratio get diodes and a first pass routes them
+# again, a bounded number of times, until none is over the ratio. The last
+# first pass's database is 11_trunk_layers, and its marker counts are
+# reports/trunk_layers_classes.txt.
+set diode_rounds 2
+proc first_pass {in out name} {
+    global build reports first_pass_iterations
+    set ::env(TRUNK_PASS) first
+    set ::env(TRUNK_PASS_IN) $in
+    set ::env(TRUNK_PASS_OUT) $out
+    set ::env(TRUNK_PASS_NAME) $name
+    set ::env(TRUNK_PASS_ITER) $first_pass_iterations
+    file delete -force $reports/${name}_classes.txt
+    set log $build/logs/11_${name}_pass.log
+    if {[catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/trunk_pass.tcl >& $log}]} {
+        exec tail -30 $log >@ stdout
+        error "the trunks' first pass $name stopped (log [file tail $log])"
+    }
+    exec grep -E "^$name: " $log >@ stdout
 }
-exec grep -E {^trunk_layers: } $build/logs/11_trunk_layers_pass.log >@ stdout
-puts "trunk first pass: [expr {[clock seconds] - $start}] s"
+
+proc trunk_diodes {in out name} {
+    global build reports
+    set ::env(TRUNK_DIODES_IN) $in
+    set ::env(TRUNK_DIODES_OUT) $out
+    set ::env(TRUNK_DIODES_NAME) $name
+    file delete -force $reports/${name}_nets.txt
+    set log $build/logs/11_${name}.log
+    if {[catch {exec openroad -no_splash -exit $::env(FLOW_DIR)/trunk_diodes.tcl >& $log}]} {
+        exec tail -30 $log >@ stdout
+        error "the trunks' antenna diodes $name stopped (log [file tail $log])"
+    }
+    exec grep -E "^$name: " $log >@ stdout
+    set handle [open $reports/${name}_nets.txt]
+    set found [string trim [read $handle]]
+    close $handle
+    return $found
+}
+
+first_pass 11_trunk_placed 11_trunk_first trunk_first
+set current 11_trunk_first
+set pass_name trunk_first
+set clear 0
+for {set round 1} {$round <= $diode_rounds + 1} {incr round} {
+    set found [trunk_diodes $current 11_trunk_diodes_$round trunk_diodes_$round]
+    if {!$found} { set clear 1; break }
+    if {$round > $diode_rounds} break
+    first_pass 11_trunk_diodes_$round 11_trunk_first_$round trunk_first_$round
+    set current 11_trunk_first_$round
+    set pass_name trunk_first_$round
+}
+if {!$clear} { error "trunk nets still over the antenna ratio after $diode_rounds diode rounds" }
+file copy -force $build/$current.odb $build/11_trunk_layers.odb
+file copy -force $reports/${pass_name}_classes.txt $reports/trunk_layers_classes.txt
+puts "trunk first pass and diodes: [expr {[clock seconds] - $start}] s, database $current"
