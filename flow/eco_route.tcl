@@ -39,13 +39,16 @@ puts "setup ECO routing: [expr {[clock seconds] - $start}] s"
 write_db $build/12_eco_routed.odb
 
 remove_fillers
-set remaining [routed_antenna_passes eco_setup "the routed database is 12_eco_routed.odb"]
+# The antenna passes keep the trunks' wires (trunk_antenna_passes of
+# flow/trunk_layers.tcl).
+set trunks [trunk_nets {clk reg_clk}]
+set remaining [trunk_antenna_passes eco_setup "the routed database is 12_eco_routed.odb" $trunks]
 if {$remaining} { error "$remaining antenna nets after the setup ECO" }
 foreach report [glob -nocomplain $reports/eco_setup*_antenna_drc.rpt] {
     set markers [router_markers $report]
     if {$markers} { error "$markers router violations in [file tail $report]" }
 }
-foreach net [trunk_nets {clk reg_clk}] { set_wire_type $net ROUTED }
+foreach net $trunks { set_wire_type $net ROUTED }
 if {![$block designIsRouted 1]} { error "unrouted nets after the setup ECO" }
 
 filler_placement $fill_cells

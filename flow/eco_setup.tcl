@@ -31,11 +31,10 @@ set eco_setup_moves "sizeup"
 set eco_neighbour_distance 3.0
 set eco_route_attempts 4
 
-# The stage's input: 10_final. The trunk stage's database (11_trunk) is not
-# its input: sign-off's routing check found 106 shorts on it (signoff-12),
-# trunks against the supply straps and against each other, where both were
-# fixed in its cleanup pass and the router's checker passed them.
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_final"}]
+# The stage's input: the trunk stage's database (11_trunk), the closure
+# round's design routed again with the clock trunks on Metal4 and Metal5
+# (flow/trunk_route.tcl, flow/trunk_cleanup.tcl).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "11_trunk"}]
 open_stage $build/$eco_input.odb 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

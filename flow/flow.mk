@@ -50,7 +50,7 @@ KEY_prepare := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure_prepare.tcl $(FLO
 KEY_closure := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_prepare)
 KEY_trunk_layers := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_place.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/trunk_pass.tcl $(FLOW_DIR)/trunk_diodes.tcl $(FLOW_DIR)/eco_procs.tcl)-$(KEY_closure)
 KEY_trunk := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/trunk_pass.tcl $(FLOW_DIR)/trunk_cleanup.tcl $(FLOW_DIR)/trunk_antenna.tcl $(FLOW_DIR)/trunk_finish.tcl $(FLOW_DIR)/eco_procs.tcl)-$(KEY_trunk_layers)
-KEY_eco_setup := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_closure)
+KEY_eco_setup := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_layers.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_trunk)
 KEY_names := $(call content,$(ROUTE_TCL) $(FLOW_DIR)/final_names.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/extract.tcl)-$(KEY_eco_setup)
 KEY_picture := $(call content,$(FLOW_DIR)/picture.py)-$(KEY_place)
 
@@ -58,7 +58,7 @@ $(KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
 	@if [ "$$(cat $@ 2>/dev/null)" != "$(KEY_$*)" ]; then echo "$(KEY_$*)" > $@; fi
 
-.PHONY: FORCE synth floorplan scan pdn place cts groute route eco closure trunk-trial eco-setup final picture ci-flow check-floorplan check-floorplan-selftest clean
+.PHONY: FORCE synth floorplan scan pdn place cts groute route eco closure trunks eco-setup final picture ci-flow check-floorplan check-floorplan-selftest clean
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -71,7 +71,7 @@ groute: $(BUILD_DIR)/7_groute.odb
 route: $(BUILD_DIR)/8_route.odb
 eco: $(BUILD_DIR)/9_final.odb
 closure: $(BUILD_DIR)/10_final.odb
-trunk-trial: $(BUILD_DIR)/11_trunk.odb
+trunks: $(BUILD_DIR)/11_trunk.odb
 eco-setup: $(BUILD_DIR)/12_eco.odb
 final: $(FINAL).gds $(BUILD_DIR)/reports/final.png $(BUILD_DIR)/pictures/final.done
 
@@ -131,14 +131,13 @@ $(BUILD_DIR)/10_prepared.odb: $(KEYS)/prepare.key | $(BUILD_DIR)/9_final.odb
 $(BUILD_DIR)/10_final.odb: $(KEYS)/closure.key | $(BUILD_DIR)/10_prepared.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure.tcl,10_closure)
 
-# Trial, not part of the final database: the closure round's database
-# routed again, trunk cells off the Metal4 straps, the clock trunks first,
-# alone on Metal4 and Metal5, then every other net around them, each routing
-# pass in a process of its own (flow/trunk_pass.tcl). On trunk-5 the routing
-# ended with 0 markers and every trunk on Metal4 and Metal5, but the
-# antenna passes then took two trunk nets' wires away; routing such trunks
-# again after the other nets (flow/trunk_antenna.tcl) left markers on them
-# in a probe (runs/2026-12-26-trunk-first.rst).
+# Trunk stage: the closure round's database routed again, trunk cells off
+# the Metal4 straps, the clock trunks first, alone on Metal4 and Metal5,
+# with antenna diodes for the trunks over the ratio while they are alone
+# (flow/trunk_diodes.tcl), then every other net around them, each routing
+# pass in a process of its own (flow/trunk_pass.tcl), then antenna passes
+# that keep the trunks' wires (flow/trunk_antenna.tcl)
+# (runs/2026-12-26-trunk-first.rst).
 $(BUILD_DIR)/11_trunk_layers.odb: $(KEYS)/trunk_layers.key | $(BUILD_DIR)/10_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/trunk_route.tcl,11_trunk_layers)
 
@@ -147,7 +146,7 @@ $(BUILD_DIR)/11_trunk.odb: $(KEYS)/trunk.key | $(BUILD_DIR)/11_trunk_layers.odb
 
 # Setup ECO: sizing on the extraction and incremental routing of the
 # changed nets, each routing attempt in a process of its own
-$(BUILD_DIR)/12_eco.odb: $(KEYS)/eco_setup.key | $(BUILD_DIR)/10_final.odb
+$(BUILD_DIR)/12_eco.odb: $(KEYS)/eco_setup.key | $(BUILD_DIR)/11_trunk.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/eco_setup.tcl,12_eco)
 
 # Final names (nets that share an instance's name) and the final database,
