@@ -89,6 +89,12 @@ trunk-5     final     n/a         n/a         n/a        0          0      n/a  
 probe-ant   final     n/a         n/a         n/a        n/a        n/a    n/a         antenna passes: 3 trunks changed
 probe-mend  final     n/a         n/a         n/a        n/a        15     n/a         3 trunks routed again: 5 on trunks
 probe-step  final     n/a         n/a         n/a        n/a        0      n/a         1st antenna pass in steps
+probe-p2    final     n/a         n/a         n/a        n/a        n/a    n/a         2nd antenna pass in steps
+probe-dio   final     n/a         n/a         n/a        n/a        0      n/a         trunk diodes, first pass again
+trunk-6     final     n/a         n/a         n/a        0          0      n/a         trunk diodes alone, wires kept
+eco-4       final     +0.046      0.000       +0.023     0          0      n/a         setup ECO on trunk-6
+signoff-15  final     +0.046      0.000       +0.023     0          0      1.658       make signoff --record, PASS
+signoff-16  final     +0.046      0.000       +0.023     0          0      1.658       release run, PASS
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -188,6 +194,24 @@ fixed (DRC is its router count); probe-step ran the first antenna pass
 in steps and compared the trunks' wires after each (DRC is its router
 count). Overflow is the global router's. No
 timing was read.
+
+probe-p2, probe-dio, trunk-6 and eco-4 are the tenth pass
+(``2026-12-26-trunk-antennas.rst``), in the ninth pass's clone at 12
+threads. probe-p2 ran the first antenna pass on trunk-5's routed database
+and the second in steps, and found that ``repair_antennas`` of the second
+pass took two trunks' wires; probe-dio ran ``flow/trunk_diodes.tcl`` and a
+first pass on trunk-5's first-pass database (DRC is the first pass's
+router count). trunk-6 is the trunk stage at commit 6e41da7: 0 router
+markers, 0 antenna nets, 0 trunk segments off Metal4 and Metal5 on
+``11_trunk``. eco-4 is the setup ECO on it at commit ca0198b, read by the
+naming stage on its own extraction; DRC is the router's count.
+signoff-15 is ``make signoff`` at commit ca0198b on eco-4's ``12_final``
+(SIGNOFF PASS, 2,369 s of sign-off with ``SIGNOFF_JOBS=8``; of the
+project's checks, ``make acceptance`` passes with 0 trunk segments off
+Metal4 and Metal5 and ``make clock-tree`` fails at 2.864 ns), and
+signoff-16 the release run on the same database and commit, started
+beside it with ``-j 6`` and its own output folder (SIGNOFF PASS, 30
+checks, 3,028 s).
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
