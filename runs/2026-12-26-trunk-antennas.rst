@@ -162,7 +162,28 @@ step sized ``clkbuf_7_13_0_clk_regs`` up on the fifth pass (2.760 to
 2.689 ns, ``2026-12-25-closure-pass5.rst``). That step ran on routes over
 Metal2 to Metal5; the trunk stage then routed every trunk again on Metal4
 and Metal5 alone, and the branch came out 0.176 ns later than on the
-seventh pass's database (2.688 ns, signoff-13). The miss stands in
+seventh pass's database (2.688 ns, signoff-13). A probe timed the path
+into ``u_labeler.stage_tone[4][2]`` on both final databases with their own
+extraction (``report_checks -format full_clock_expanded``, 2 threads,
+outside make); the launch clock path, stage by stage (load in pF, stage
+delay in ns, seventh pass then tenth pass)::
+
+    clkbuf_regs_0_clk        0.193 0.149    0.198 0.149
+    clkbuf_0_clk_regs        0.172 0.305    0.211 0.319
+    clkbuf_1_0_3_clk_regs    0.162 0.241    0.233 0.264
+    clkbuf_2_0_1_clk_regs    0.098 0.286    0.102 0.378
+    clkbuf_3_0_1_clk_regs    0.065 0.186    0.061 0.189
+    clkbuf_4_1_0_clk_regs    0.186 0.203    0.193 0.196
+    clkbuf_5_3_0_clk_regs    0.180 0.327    0.180 0.349
+    clkbuf_6_6_0_clk_regs    0.044 0.289    0.042 0.296
+    clkbuf_7_13_0_clk_regs   0.214 0.142    0.220 0.145
+    clkbuf_leaf_101_clk_regs 0.034 0.273    0.035 0.293
+    register clock pin       2.688          2.863
+
+0.129 of the 0.175 ns lie in the top three stages of ``clk_regs``: the
+nets of ``clkbuf_0_clk_regs`` and ``clkbuf_1_0_3_clk_regs`` carry 0.039
+and 0.071 pF more on their Metal4 and Metal5 routes, and the stage into
+``clkbuf_2_0_1_clk_regs`` takes 0.092 ns more. The miss stands in
 ``signoff/pending`` (clock-insertion). The closure round's insertion step
 was not run on the trunk stage's extraction in this pass.
 
