@@ -86,8 +86,8 @@ attempts made on it.
 * Three mutants survive, one proved equivalent outside sign-off.
 * The kit's density deck (``make kit-density``, outside sign-off, which
   leaves it out above 10,000 cells) fails on the final GDS: the block has
-  no metal fill, and Metal1 to Metal5 cover 31.1, 19.8, 26.2, 18.3 and
-  13.0% against a minimum of 35%, TopMetal1 10.9% against 25%.
+  no metal fill, and Metal1 to Metal5 cover 31.1, 20.1, 26.1, 18.1 and
+  13.0% against a minimum of 35%, TopMetal1 10.6% against 25%.
 * Not run: the kit's extra DRC rules (sign-off leaves them out above
   10,000 cells), and ``make signoff`` in one piece from a clean
   checkout with the closure round, the trunk stage and the setup ECO (the

@@ -207,3 +207,24 @@ length; the pins and cells column, 0 in every band, left out)::
 No trunk crosses a macro row on Metal5; 7 signal nets cross row 2 and one
 crosses row 3 (813.6 and 342.8 um over the macros). Two trunk tracks in
 street B lie beside reserved tracks (114.3 um).
+
+Kit density rules on the final GDS
+----------------------------------
+
+``make kit-density VIEW_THREADS=8`` on this pass's ``12_final.gds``, in the
+same clone after signoff-15, took 1,233 s and fails, as the block has no
+metal fill (minimum and maximum in brackets)::
+
+    Activ      35.68%  [35, 55]
+    GatPoly    19.61%  [15, -]
+    Metal1     31.11%  [35, 60]
+    Metal2     20.07%  [35, 60]
+    Metal3     26.10%  [35, 60]
+    Metal4     18.11%  [35, 60]
+    Metal5     13.03%  [35, 60]
+    TopMetal1  10.61%  [25, 70]
+    TopMetal2   0.00%  [25, 70]
+    Violated rules: M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c, TM2.c,
+                    M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h
+
+The kit's extra DRC rules were not run.
