@@ -184,8 +184,9 @@ is read only with ``valid`` and marks column 0. A line has 512 samples, and
 valid may drop for any number of cycles within or between lines. The RGB and
 tracheid samples of a column arrive no later than the profile sample of the
 same column and at most 8 samples ahead of it. A new line may start
-(profile ``sol``) after at least 268 cycles without a profile sample, which
-with 512 samples in a row gives one line every 780 cycles. What happens outside these rules is given under Overloads in the
+(profile ``sol``) after at least 268 cycles without an accepted profile
+sample, which with 512 samples in a row gives one line every 780 cycles.
+What happens outside these rules is given under Overloads in the
 specification.
 
 Defect map
@@ -325,7 +326,8 @@ values.
      - [7:0] fill_thr
 
 Bits of a register that no field names read as 0 and ignore writes. A SHIFT
-field outside -8 to +8 is taken as the nearer end of the range.
+field outside -8 to +8 reads back as written and is used as the nearer end
+of the range.
 
 STATUS bits: [0] overrun, [1] label_exhausted, [2] truncated, [3]
 report_stall, [4] rgb_protocol, [5] trc_protocol, [6] prf_protocol, [7]

@@ -138,7 +138,8 @@ its own, are these.
 
 A queue that holds more than 8 entries at the end of a cycle has overflowed.
 It is flushed, the stream is ignored until its next ``sol`` and the skew
-status is set. A secondary sample beyond column 511, or without a ``sol``
+status is set. An ignored stream still counts its columns, so a sample beyond
+column 511 sets its protocol status. A secondary sample beyond column 511, or without a ``sol``
 since reset, is dropped and sets that stream's protocol status. After reset
 every stream waits for its first ``sol``. Channel zero means that all of that
 stream's data bits enter registration as 0.
@@ -275,9 +276,12 @@ Gap work
     ends within 200 cycles of the last pixel.
 
 Freeing
-    At the end of each gap a label is freed if the new previous line holds
-    none of its pixels and it is either a merge loser, an unseeded closed
-    root, or a closed or retired root whose record the classifier has read.
+    A closed root that was not retired is freed as soon as the classifier
+    has read its record. At the end of each gap a label is freed if the new
+    previous line holds none of its pixels and it is either a merge loser,
+    an unseeded closed root, or a retired root whose record the classifier
+    has read. Which labels are free near exhaustion therefore depends on
+    when records are read.
 
 Retired labels
     A root that reaches a limit (see Blob records) is closed in that line's
@@ -287,9 +291,10 @@ Retired labels
     only when its record has been read and no line holds it any more.
 
 Overrun
-    A line is labeled only if at least 268 cycles without a profile sample
-    lie between the last profile sample of the previous line and its first
-    one (the samples are 269 or more cycles apart).
+    A line is labeled only if at least 268 cycles without an accepted
+    profile sample lie between the last profile sample of the previous line
+    and its first one (the samples are 269 or more cycles apart). The rule
+    applies from line 1 on.
     Otherwise the whole line is background for the labeler (the defect map is
     still produced), the overrun status is set and the overrun counter counts
     it. Every open region then closes in that line's gap.
@@ -421,7 +426,8 @@ initiation interval is 48 / ``MUL_LANES`` cycles, 12 at 4 lanes and 24 at 2,
 and up to ``MUL_LANES`` blobs may be taken back to back. The
 classifier alone sustains 780 / (48 / ``MUL_LANES``) blobs per line, 65 at 4
 lanes and 32 at 2. A label stays in use for about three lines around its
-closing (allocated, closed, read and freed at the next gap), so the labels
+closing (allocated, closed in the gap after its last line, and freed as soon
+as its record has been read), so the labels
 alone sustain at most 85 closings per line, which is below the classifier's
 rate at 6 lanes and leaves no margin at 5. Records are read from the
 single-port moment memories in their spare cycles, and in lines of the
