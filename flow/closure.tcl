@@ -1,5 +1,5 @@
 # Closure round, second part: repair on the extraction, port hold margin
-# and a full reroute
+# and new global routes
 # This round takes the clock fixes of closure_prepare.tcl and the port hold
 # margin below through a repair round like eco.tcl's: sizing and pin swaps on
 # the extraction of 9_final, hold repair at every corner, and the whole
@@ -21,7 +21,6 @@ source $::env(FLOW_DIR)/eco_procs.tcl
 # gives the reason), to a margin for the reroute
 set closure_setup_margin 0.10
 set closure_setup_moves "sizeup,swap"
-set antenna_passes 3
 
 # Long-wire buffers
 # In the fifth pass the paths that still missed after sizing ran through
@@ -164,22 +163,15 @@ global_route -end_incremental
 puts "closure: [llength [changed_cells $before]] cells new, resized or moved"
 global_connect
 check_placement -verbose
-route_round closure
-write_db $build/10_closure_routed.odb
-routed_antenna_passes closure "the routed database is 10_closure_routed.odb"
 
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $build/10_closure.odb
-# The final figures are timed on the functional constraints' own budgets.
+# The trunk stage takes every wire away and routes the design again, so the
+# round ends on its global routes. The final figures are timed on the
+# functional constraints' own budgets.
 set_input_delay {*}$core_outside -min 0.0 $hold_inputs
 set_output_delay {*}$core_outside -min 0.0 $hold_outputs
-read_extraction $build/10_closure.odb $build/10_closure.spef
+estimate_parasitics -global_routing
 report_stage_timing closure
-round_misses closure
 
 write_stage 10_final
 write_def $build/10_final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/10_final.v
-file rename -force $build/10_closure.spef $build/10_final.spef
+write_verilog $build/10_final.v

@@ -124,7 +124,7 @@ $(BUILD_DIR)/9_final.odb: $(KEYS)/final.key | $(BUILD_DIR)/8_route.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/eco.tcl,9_eco)
 
 # Closure round: clock tree fixes on the extraction, then repair on the
-# extraction, long-wire buffers and a full reroute
+# extraction, long-wire buffers and new global routes
 $(BUILD_DIR)/10_prepared.odb: $(KEYS)/prepare.key | $(BUILD_DIR)/9_final.odb
 	$(call run,$(OPENROAD) -no_splash -exit $(FLOW_DIR)/closure_prepare.tcl,10_prepare)
 
