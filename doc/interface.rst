@@ -220,7 +220,7 @@ A transfer is a four-phase handshake on ``reg_clk``.
    ``cfg_req`` is low, since ``cfg_req`` passes a port register first. The
    next transfer may start once ``cfg_ack`` is low.
 
-The block takes about four ``reg_clk`` cycles plus two ``clk`` cycles from
+The block takes about four ``reg_clk`` cycles plus four ``clk`` cycles from
 ``cfg_req`` to ``cfg_ack``, and it may take longer after a reset, because a
 new request is passed to the core only when the core's previous acknowledge
 has been seen low. The controller must wait for ``cfg_ack``, with no time

@@ -80,10 +80,11 @@ Reset of the register port alone
 Minimum reset lengths
     ``rst_n`` must be low for at least 4 ``clk`` cycles and ``reg_rst_n`` for
     at least 4 ``reg_clk`` cycles, with the clocks running. Both resets assert
-    every flop of their domain asynchronously, so the length only has to cover
-    the two-stage release synchronizer and the synchronizer that carries the
-    cleared request or acknowledge into the other domain. Both may be asserted
-    together, in any order.
+    the flops of their domain asynchronously, except the register file's
+    access state, which ``rst_n`` clears at the second ``clk`` edge. The
+    length therefore only has to cover the two-stage release synchronizer and
+    the synchronizer that carries the cleared request or acknowledge into the
+    other domain. Both may be asserted together, in any order.
 
 Sensor samples are accepted from the fourth ``clk`` cycle after ``rst_n``
 rises. Streams must stay idle for the first 8 cycles after release, and a

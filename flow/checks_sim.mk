@@ -8,6 +8,7 @@ SCAN_SIMULATORS ?= verilator,icarus
 SIM_DIR ?= $(BUILD_DIR)/sim
 
 .PHONY: scan-flush scan-flush-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest
+.PHONY: reset-paths reset-paths-selftest
 
 # Every chain of NETLIST flushed in shift mode, two-state and four-state
 scan-flush:
@@ -32,3 +33,33 @@ xcheck-netlist:
 # The check must fail on an RTL copy without the reset of map_valid
 xcheck-selftest:
 	$(PYTHON) scripts/xcheck.py --selftest --work $(SIM_DIR)/xcheck_selftest
+
+# No asynchronous reset in the fan-in of the register file's acknowledge and
+# read-data gate, on the RTL of design.json
+RESET_PATHS = $(YOSYS) -q -w "Replacing memory" -c scripts/reset_paths.tcl
+
+reset-paths:
+	RESET_PATHS_WORK=$(SIM_DIR)/reset_paths $(RESET_PATHS)
+
+# The check must fail on an RTL copy, outside the checkout, in which rst_n
+# clears the register file's access state again.
+reset-paths-selftest:
+	@damaged=$$(mktemp -d); trap 'rm -rf $$damaged' EXIT; \
+	for file in $(RTL_FILES); do \
+		mkdir -p $$damaged/$$(dirname $$file) && cp $$file $$damaged/$$file || exit 1; \
+	done; \
+	sed -i -e '/always @(posedge clk) begin/{N;s/clk) begin\n\( *\)if (!running)/clk or negedge rst_n) begin\n\1if (!rst_n)/}' \
+		$$damaged/rtl/kdet_regfile.v; \
+	if cmp -s rtl/kdet_regfile.v $$damaged/rtl/kdet_regfile.v; then \
+		echo "reset-paths-selftest FAIL: the damage did not apply"; exit 1; \
+	fi; \
+	diff rtl/kdet_regfile.v $$damaged/rtl/kdet_regfile.v; \
+	RESET_PATHS_RTL=$$damaged RESET_PATHS_WORK=$$damaged/work $(RESET_PATHS) > $$damaged/check.log 2>&1; \
+	status=$$?; cat $$damaged/check.log; \
+	if [ $$status -eq 0 ]; then \
+		echo "reset-paths-selftest FAIL: the check passed on the damaged copy"; exit 1; \
+	fi; \
+	grep -q "^RESET PATHS FAIL: acknowledge flop reaches an asynchronous flop (.*u_regfile.settled" $$damaged/check.log && \
+	grep -q "read-data gate reaches an asynchronous flop (.*u_regfile.accessing" $$damaged/check.log || { \
+		echo "reset-paths-selftest FAIL: the check failed for another reason"; exit 1; }; \
+	echo "reset-paths-selftest PASS"

@@ -1,10 +1,11 @@
 // Register file on the core clock
 // A request from the register port is seen through a synchronizer, the held
-// address and data are captured, and the access is made one cycle later. The
-// read data and the acknowledge then stay put until the request falls. Settings
-// are written to shadow registers and copied to the datapath as each start of
-// line passes the stage that uses them, and a settings write waits while a
-// start of line is on its way through, so that a line never sees two values.
+// address and data are captured, the access is made one cycle later and it is
+// acknowledged two cycles after that. The read data and the acknowledge then
+// stay put until the request falls. Settings are written to shadow registers
+// and copied to the datapath as each start of line passes the stage that uses
+// them, and a settings write waits while a start of line is on its way
+// through, so that a line never sees two values.
 module kdet_regfile (
     input  wire        clk,
     input  wire        rst_n,
@@ -90,43 +91,52 @@ module kdet_regfile (
         .data_out(request)
     );
 
-    reg        core_ready;
+    // Access state, cleared from a registered copy of rst_n so that no reset edge reaches the
+    // acknowledge or the read-data gate. An access is acknowledged only if rst_n was still high at
+    // the edge after it, because a reset at the access edge may also clear the registers being read.
+    // Such an access is made again after release.
+    reg        running;
     reg        accessing;
+    reg        performed;
+    reg        settled;
     reg        dropped;
     reg        access_write;
     reg [7:0]  access_address;
     reg [31:0] access_data;
 
-    wire capture = core_ready & ~accessing & ~core_ack & request;
+    wire busy = accessing | performed | settled;
+    wire capture = running & request & ~busy & ~core_ack;
     wire settings_access = (access_address[7:4] == 4'h1);
     wire blocked = access_write & settings_access & settings_busy;
-    wire perform = accessing & ~blocked;
+    wire perform = running & accessing & ~blocked;
     wire write_strobe = perform & access_write;
-    wire read_strobe = perform & ~access_write;
+    // Only writes wait for settings_busy, whose flops rst_n clears at once.
+    wire read_strobe = running & accessing & ~access_write;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            core_ready <= 1'b0;
+    always @(posedge clk)
+        running <= rst_n;
+
+    always @(posedge clk) begin
+        if (!running) begin
             accessing <= 1'b0;
+            performed <= 1'b0;
+            settled <= 1'b0;
             dropped <= 1'b0;
         end else begin
-            core_ready <= 1'b1;
-            if (capture) begin
+            if (capture)
                 accessing <= 1'b1;
-                dropped <= 1'b0;
-            end else if (accessing) begin
-                if (perform)
-                    accessing <= 1'b0;
-                if (!request)
-                    dropped <= 1'b1;
-            end
+            else if (perform)
+                accessing <= 1'b0;
+            performed <= perform;
+            settled <= performed;
+            dropped <= ~capture & (dropped | ~request);
         end
     end
 
     always @(posedge clk) begin
         if (!request)
             core_ack <= 1'b0;
-        else if (perform & ~dropped)
+        else if (settled & running & ~dropped)
             core_ack <= 1'b1;
     end
 

@@ -77,7 +77,7 @@ extra_rules = false
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asserted without a clock, released through kdet_reset_sync on its own clock"
+reason = "Asserted without a clock and released through kdet_reset_sync on its own clock. The register file clears its access state from a registered copy of the core reset, so no assertion reaches the acknowledge or the read-data gate. An access is acknowledged only if rst_n was still high at the clk edge after it, so an acknowledged read word never mixes values from before and after the reset. An access that rst_n cuts before that is made again after release, and a write acknowledged before rst_n is cleared by the reset like any earlier write."
 
 [[crossing]]
 scheme = "other"
