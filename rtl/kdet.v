@@ -236,6 +236,7 @@ module kdet #(
     wire        line_done;
     wire        line_overrun;
     wire [15:0] line_index;
+    wire [15:0] line_done_index;
     wire        ev_overrun;
     wire        ev_label_exhausted;
     wire        limit_valid;
@@ -289,6 +290,7 @@ module kdet #(
         .line_done(line_done),
         .line_overrun(line_overrun),
         .line_index(line_index),
+        .line_done_index(line_done_index),
         .ev_overrun(ev_overrun),
         .ev_label_exhausted(ev_label_exhausted)
     );
@@ -314,7 +316,7 @@ module kdet #(
         .dec_loser(dec_loser),
         .line_done(line_done),
         .line_overrun(line_overrun),
-        .line_index(line_index),
+        .line_done_index(line_done_index),
         .limit_valid(limit_valid),
         .limit_label(limit_label),
         .flush_done(flush_done),

@@ -27,7 +27,7 @@ module kdet_label_table (
     input  wire [7:0]  dec_loser,
     input  wire        line_done,
     input  wire        line_overrun,
-    input  wire [15:0] line_index,
+    input  wire [15:0] line_done_index,
 
     input  wire        limit_valid,
     input  wire [7:0]  limit_label,
@@ -366,10 +366,13 @@ module kdet_label_table (
             passing <= passing_next;
             pass_pair <= pass_pair_next;
 
-            if (line_done & (gap_state != GAP_IDLE)) begin
+            // A line that ends during a gap is an overrun line, and its gap closes every open region.
+            // Lines that end while it waits are overrun lines too and leave nothing to close, so only
+            // the first one waits.
+            if (line_done & (gap_state != GAP_IDLE) & ~next_line_waiting) begin
                 next_line_waiting <= 1'b1;
                 next_line_overrun <= line_overrun;
-                next_line_index <= line_index;
+                next_line_index <= line_done_index;
             end
 
             if (flush_done & ((gap_state == GAP_FLUSH) | line_done))
@@ -379,7 +382,7 @@ module kdet_label_table (
                 GAP_IDLE: begin
                     if (line_done | next_line_waiting) begin
                         gap_overrun <= next_line_waiting ? next_line_overrun : line_overrun;
-                        gap_line <= next_line_waiting ? next_line_index : line_index;
+                        gap_line <= next_line_waiting ? next_line_index : line_done_index;
                         next_line_waiting <= 1'b0;
                         if (next_line_waiting ? next_line_overrun : line_overrun)
                             gap_state <= GAP_PASS;

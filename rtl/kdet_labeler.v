@@ -37,6 +37,7 @@ module kdet_labeler (
     output reg         line_done,
     output reg         line_overrun,
     output reg  [15:0] line_index,
+    output reg  [15:0] line_done_index,
 
     output reg         ev_overrun,
     output reg         ev_label_exhausted
@@ -269,41 +270,43 @@ module kdet_labeler (
     // Line end, index and previous-line length
     // A sol that arrives while a line is still open ends that line first, so the end
     // marker rides with the new line's first pixel and the ended line keeps its own state.
+    // The index moves on at every sol but the first after reset. The ended line's index
+    // travels with its end marker to line_done, since more sols can pass before line_done.
     reg         line_first;
-    reg         index_pending;
     reg         decided_labeled;
     reg  [9:0]  decided_length;
     reg         end_pending;
     reg         ended_labeled;
     reg  [9:0]  ended_length;
+    reg  [15:0] ended_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_index <= 16'd0;
             line_first <= 1'b1;
-            index_pending <= 1'b0;
             decided_labeled <= 1'b0;
             decided_length <= 10'd0;
             end_pending <= 1'b0;
             ended_labeled <= 1'b0;
             ended_length <= 10'd0;
+            ended_index <= 16'd0;
             line_done <= 1'b0;
             line_overrun <= 1'b0;
+            line_done_index <= 16'd0;
             prev_length <= 10'd0;
             prime_pending <= 1'b0;
         end else begin
-            // The index moves on after line_done when the sol also ends a short line,
-            // so the table still sees the index of the line that ended.
             if (pixel_valid & pixel_sol) begin
                 line_first <= 1'b0;
-                if (!line_first & !stage_end[DEPTH])
+                if (!line_first)
                     line_index <= line_index + 16'd1;
-                index_pending <= stage_end[DEPTH];
                 decided_labeled <= stage_labeled[DEPTH];
-            end else if (line_done & index_pending) begin
-                line_index <= line_index + 16'd1;
-                index_pending <= 1'b0;
             end
+
+            if (stage_end[DEPTH])
+                ended_index <= line_index;
+            if (end_pending)
+                line_done_index <= ended_index;
 
             if (pixel_valid)
                 decided_length <= {1'b0, stage_column[DEPTH]} + 10'd1;
