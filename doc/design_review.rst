@@ -40,7 +40,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
        single-port memories.
      - high
      - A run accumulator stays open while runs share a root and writes back
-       only when the root changes, with a four-entry write-back queue.
+       only when the root changes, with an eight-entry write-back queue.
      - bench ``test=merges`` and ``test=workload``
    * - R4
      - A V-shaped knot joins arms with first lines 1000 and 1004 (reused

@@ -376,15 +376,28 @@ the accumulator with one read. The accumulator is written back with one
 read-modify-write when the root changes or the line ends. A line therefore
 costs at most one access per merge plus two per change of root. The worst
 line is the alternating-column pattern of review finding R3 (253 merges, 506
-accesses in 512 cycles plus the gap), which a four-entry write-back queue
-covers.
+accesses in 512 cycles plus the gap). The write-back queue holds eight
+operations. Record reads for the classifier go ahead of it while fewer than
+six wait (see Classification), and the two entries above that take the
+bursts of such a line. An operation whose record is still on its way to the
+memory takes that write-back's sum from one of four registers instead of
+reading it. A write-back waits while four others are in the first five stages
+of the write pipeline, which keeps every such sum within the four registers,
+so the queue waits for a record in flight only in the cycle in which it is
+written. The write-back of a new region that touched no other label in its
+line is not counted, because no later operation of the line can name it.
 
 Classification
 --------------
 
 A root closes when it was in use and not touched in a line. Seeded roots are
 classified, unseeded ones are freed without a report. Closed labels wait in
-the closed vector until the classifier reads their record.
+the closed vector until their record is read for the classifier. The records
+are read in batches. Once a batch has been read, the next one is loaded with
+every closed label waiting, and within a batch the lowest label is read
+first. A record is therefore read within two batches of its closing, after
+at most 508 other records, and at the sustained rate the records closed in
+one gap are read before those closed in a later gap.
 
 The classifier works on the record fields as integers. First the central
 moments, each exact:
@@ -430,13 +443,14 @@ lanes and 32 at 2. A label stays in use for about three lines around its
 closing (allocated, closed in the gap after its last line, and freed as soon
 as its record has been read), so the labels
 alone sustain at most 85 closings per line, which is below the classifier's
-rate at 6 lanes and leaves no margin at 5. Records are read from the
-single-port moment memories in their spare cycles, and in lines of the
-heaviest merge load (review finding R3) those reads lag, so 15% of the line
-period is kept for them. The sustained closing rate is therefore the smaller
-of 85 and 663 / (48 / ``MUL_LANES``) blobs per line, which is 27 at 2 lanes
-and 55 at 4. A burst beyond it waits in the closed vector while labels
-last.
+rate at 6 lanes and leaves no margin at 5. A record read takes the
+single-port moment memories ahead of the write-back queue while fewer than
+six operations wait in it, so a line of one-pixel runs of different roots,
+which keeps the memories busy for hundreds of cycles, still feeds the lanes.
+Once six operations wait the reads lag, and 15% of the line period is kept
+for them. The sustained closing rate is therefore the smaller of 85 and
+663 / (48 / ``MUL_LANES``) blobs per line, which is 27 at 2 lanes and 55
+at 4. A burst beyond it waits in the closed vector while labels last.
 
 Blob reports
 ------------

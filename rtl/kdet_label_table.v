@@ -457,29 +457,25 @@ module kdet_label_table (
     reg  [2:0]   out_state;
     reg  [7:0]   scan_label;
     // Two labels can be in the moments unit at once, one staged and one offered to the classifier.
-    // out_busy_label is the older one, taken first.
+    // out_busy_label is the older one, taken first. Both read 0 while their place is empty.
     reg          out_busy;
     reg  [7:0]   out_busy_label;
     reg          out_next_busy;
     reg  [7:0]   out_next_label;
-    reg  [255:0] in_flight;
-    wire         scan_hit = closed[scan_label] & seeded[scan_label] & ~in_flight[scan_label];
+    reg  [255:0] batch;
+    reg          batch_empty;
+    wire         scan_hit = closed[scan_label] & seeded[scan_label] & batch[scan_label];
 
-    // Lowest closed label waiting for read-out
+    // Lowest closed label of the batch
     // The scan jumps to it directly, so the read-out keeps pace with the lanes however the labels are spread.
-    // Labels handed to the moments unit and not yet taken by the classifier, kept as a vector of flops
-    // so that the tree does not decode the busy labels.
+    // A label leaves the batch when it is handed to the moments unit. An empty batch is loaded with every
+    // closed label waiting except those still in the moments unit, so under any backlog a label is read
+    // within two batches. The tree sees the batch as a vector of flops and decodes no busy label.
     wire [255:0] handed_hit = {255'd0, close_valid & close_ready} << close_label;
-    wire [255:0] released_hit = {255'd0, blob_taken} << out_busy_label;
+    wire [255:0] busy_hit = (256'd1 << out_busy_label) | (256'd1 << out_next_label);
+    wire [255:0] batch_next = batch_empty ? closed & seeded & ~busy_hit : batch & ~handed_hit;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            in_flight <= 256'd0;
-        else
-            in_flight <= (in_flight & ~released_hit) | handed_hit;
-    end
-
-    wire [255:0] pending_vector = closed & seeded & ~in_flight & {{255{1'b1}}, 1'b0};
+    wire [255:0] pending_vector = closed & seeded & batch & {{255{1'b1}}, 1'b0};
     wire [255:0] pending_found [0:8];
     wire [7:0]   pending_index [0:8][0:255];
 
@@ -507,6 +503,23 @@ module kdet_label_table (
 
     wire         any_pending = pending_found[8][0];
     wire [7:0]   lowest_pending = pending_index[8][0];
+
+    // No label is offered while the batch is empty, so a load never meets a hand-over.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            batch <= 256'd0;
+            batch_empty <= 1'b1;
+        end else begin
+            batch <= batch_next;
+            batch_empty <= ~any_pending;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & batch_empty)
+            assert (!(close_valid & close_ready));
+    end
+
     wire         allocating = dec_new;
     // The pass leaves port B idle on pairs with nothing to write, and the read-out uses those cycles,
     // so record read-out does not stop for the whole pass.
@@ -583,9 +596,9 @@ module kdet_label_table (
 
             if (blob_taken) begin
                 out_busy <= out_next_busy | (close_valid & close_ready);
-                out_busy_label <= out_next_busy ? out_next_label : close_label;
+                out_busy_label <= out_next_busy ? out_next_label : close_label & {8{close_valid & close_ready}};
                 out_next_busy <= out_next_busy & close_valid & close_ready;
-                out_next_label <= close_label;
+                out_next_label <= close_label & {8{out_next_busy & close_valid & close_ready}};
             end else if (close_valid & close_ready) begin
                 if (out_busy) begin
                     out_next_busy <= 1'b1;

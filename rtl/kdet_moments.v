@@ -91,6 +91,7 @@ module kdet_moments (
     reg         acc_open;
     reg  [7:0]  acc_label;
     reg         acc_fresh;
+    reg         acc_isolated;
     reg  [9:0]  run_area;
     reg  [15:0] run_su;
     reg  [20:0] run_suu;
@@ -112,6 +113,7 @@ module kdet_moments (
             acc_open <= 1'b0;
             acc_label <= 8'd0;
             acc_fresh <= 1'b0;
+            acc_isolated <= 1'b0;
         end else if (line_end) begin
             acc_open <= 1'b0;
         end else if (pixel_valid) begin
@@ -121,6 +123,10 @@ module kdet_moments (
                 acc_fresh <= pixel_new & ~pixel_merge;
             else if (pixel_merge & holds_loser)
                 acc_fresh <= 1'b0;
+            if (run_starts)
+                acc_isolated <= pixel_new & ~pixel_merge;
+            else if (pixel_merge)
+                acc_isolated <= 1'b0;
         end
     end
 
@@ -145,46 +151,67 @@ module kdet_moments (
 
     // Operation queue
     // Entries are write-backs (with the run snapshot) and loser folds, kept in pixel order
-    // because the record accumulator is consumed in that order.
-    reg  [3:0]          queue_writeback;
-    reg  [3:0]          queue_fresh;
-    reg  [7:0]          queue_label [0:3];
-    reg  [RUN_BITS-1:0] queue_run [0:3];
-    reg  [1:0]          queue_head;
-    reg  [1:0]          queue_tail;
-    reg  [2:0]          queue_count;
+    // because the record accumulator is consumed in that order. A closed record read goes ahead
+    // of the queue while fewer than READ_ROOM entries wait, and the entries above READ_ROOM
+    // take the bursts of the worst merge line.
+    localparam       QUEUE_DEPTH = 8;
+    localparam [3:0] READ_ROOM = 4'd6;
 
-    wire        head_valid = queue_count != 3'd0;
+    reg  [7:0]                      queue_writeback;
+    reg  [7:0]                      queue_fresh;
+    reg  [7:0]                      queue_isolated;
+    reg  [7:0]                      queue_label [0:7];
+    wire [RUN_BITS*QUEUE_DEPTH-1:0] queue_runs;
+    reg  [2:0]                      queue_head;
+    reg  [2:0]                      queue_tail;
+    reg  [3:0]                      queue_count;
+    integer                         entry;
+    genvar                          slot;
+
+    wire        head_valid = queue_count != 4'd0;
     wire        head_writeback = queue_writeback[queue_head];
     wire        head_fresh = queue_fresh[queue_head];
+    wire        head_isolated = queue_isolated[queue_head];
     wire [7:0]  head_label = queue_label[queue_head];
     wire        head_reads = ~(head_writeback & head_fresh);
     wire [1:0]  push_count = {1'b0, push_writeback} + {1'b0, push_fold};
-    wire [1:0]  fold_slot = push_writeback ? queue_tail + 2'd1 : queue_tail;
+    // Slots are decoded from the tail alone, so the push decisions come last in the write enables.
+    wire [7:0]  tail_slot = 8'd1 << queue_tail;
+    wire [7:0]  after_tail_slot = {tail_slot[6:0], tail_slot[7]};
 
     // Token pipeline after issue: 1 macro, 2 capture, 3 rebase products, 4 rebase sums,
     // 5 accumulate, 6 output products, 7 output sums and write.
     reg  [7:1]  token_valid;
     reg  [7:1]  token_writeback;
     reg  [7:1]  token_fresh;
+    reg  [7:1]  token_isolated;
     reg  [5:1]  token_forward;
-    reg  [1:0]  token_depth [1:5];
+    reg  [2:0]  token_depth [1:5];
     reg  [7:0]  token_label [1:7];
     reg  [RUN_BITS-1:0] token_run [1:5];
 
     // A read issued before a write-back of the same label has reached the macro would see the old record.
-    // Such an operation skips the read and takes the write-back's sum instead, which is kept for the
-    // last three write-backs. With more write-backs in between it waits for the memory.
+    // Such an operation skips the read and takes the write-back's sum instead, from the last four sums of
+    // named write-backs. A fresh run that never merged (isolated) belongs to this line alone, and no later
+    // pixel or merge of the line reaches its label, so its write-back is neither named nor kept.
+    // A match at stage 7 is left to the port. Its write holds the port in this cycle, and the read that
+    // follows sees the new record.
     reg         hazard;
+    reg         isolated_hit;
+    reg         sum_isolated;
     reg  [2:0]  younger_writebacks;
+    wire [7:1]  named_writebacks = token_valid & token_writeback & ~token_isolated;
     integer     t;
     integer     stage;
 
     always @(*) begin
         hazard = 1'b0;
+        isolated_hit = 1'b0;
         younger_writebacks = 3'd0;
-        for (t = 1; t <= 7; t = t + 1) begin
-            if (token_valid[t] & token_writeback[t] & ~hazard) begin
+        for (t = 1; t <= 6; t = t + 1) begin
+            if (token_valid[t] & token_writeback[t] & token_isolated[t] & (token_label[t] == head_label))
+                isolated_hit = 1'b1;
+            if (named_writebacks[t] & ~hazard) begin
                 if (token_label[t] == head_label)
                     hazard = 1'b1;
                 else
@@ -193,38 +220,74 @@ module kdet_moments (
         end
     end
 
-    wire        forward_ok = hazard & (younger_writebacks <= 3'd2);
+    // Issue
+    // Every write-back waits while four named write-backs are in stages 1 to 5. A match in stages 1 to 6
+    // then has at most three younger named write-backs, and at most two when an isolated one came last,
+    // so the four kept sums always cover it and the head never waits on a hazard. It waits only for a
+    // cycle in which the port is used, or for a bunch of four named write-backs to spread out.
+    // A waiting closed record read takes the port ahead of a reading head while fewer than READ_ROOM
+    // operations wait. Write-backs at stage 7 are never delayed.
+    reg         out_pending;
     wire        write_now = token_valid[7] & token_writeback[7];
+    wire        read_first = out_pending & (queue_count < READ_ROOM);
     wire        head_port = head_reads & ~hazard;
-    wire        issue = head_valid & (~hazard | forward_ok) & ~(head_port & write_now);
+    wire [2:0]  recent_count = {2'd0, named_writebacks[1]} + {2'd0, named_writebacks[2]} + {2'd0, named_writebacks[3]}
+                               + {2'd0, named_writebacks[4]} + {2'd0, named_writebacks[5]};
+    wire        crowded = recent_count >= 3'd4;
+    wire        issue = head_valid & ~(head_writeback & crowded)
+                        & ~(head_port & (write_now | read_first));
     wire        issue_reads = issue & head_port;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_head <= 2'd0;
-            queue_tail <= 2'd0;
-            queue_count <= 3'd0;
+            queue_head <= 3'd0;
+            queue_tail <= 3'd0;
+            queue_count <= 4'd0;
         end else begin
-            queue_tail <= queue_tail + push_count;
+            queue_tail <= queue_tail + {1'b0, push_count};
             if (issue)
-                queue_head <= queue_head + 2'd1;
-            queue_count <= queue_count + {1'b0, push_count} - {2'b0, issue};
+                queue_head <= queue_head + 3'd1;
+            queue_count <= queue_count + {2'b0, push_count} - {3'b0, issue};
         end
     end
 
     always @(posedge clk) begin
-        if (push_writeback) begin
-            queue_writeback[queue_tail] <= 1'b1;
-            queue_fresh[queue_tail] <= acc_fresh;
-            queue_label[queue_tail] <= acc_label;
-            queue_run[queue_tail] <= run_snapshot;
-        end
-        if (push_fold) begin
-            queue_writeback[fold_slot] <= 1'b0;
-            queue_fresh[fold_slot] <= 1'b0;
-            queue_label[fold_slot] <= pixel_loser;
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
+            if (push_writeback & tail_slot[entry]) begin
+                queue_writeback[entry] <= 1'b1;
+                queue_fresh[entry] <= acc_fresh;
+                queue_isolated[entry] <= acc_isolated;
+                queue_label[entry] <= acc_label;
+            end
+            if (push_fold & (push_writeback ? after_tail_slot[entry] : tail_slot[entry])) begin
+                queue_writeback[entry] <= 1'b0;
+                queue_fresh[entry] <= 1'b0;
+                queue_isolated[entry] <= 1'b0;
+                queue_label[entry] <= pixel_loser;
+            end
         end
     end
+
+    // run snapshots, one clock gate per entry
+    generate
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : g_entry
+            wire                entry_clk;
+            reg  [RUN_BITS-1:0] entry_run;
+
+            kdet_clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(push_writeback & tail_slot[slot]),
+                .test_enable(test_mode),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_run <= run_snapshot;
+            end
+
+            assign queue_runs[RUN_BITS*slot +: RUN_BITS] = entry_run;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -237,10 +300,11 @@ module kdet_moments (
     always @(posedge clk) begin
         token_writeback <= {token_writeback[6:1], head_writeback};
         token_fresh <= {token_fresh[6:1], head_fresh};
+        token_isolated <= {token_isolated[6:1], head_isolated};
         token_forward <= {token_forward[4:1], hazard};
-        token_depth[1] <= younger_writebacks[1:0];
+        token_depth[1] <= younger_writebacks;
         token_label[1] <= head_label;
-        token_run[1] <= queue_run[queue_head];
+        token_run[1] <= queue_runs[RUN_BITS*queue_head +: RUN_BITS];
         for (stage = 2; stage <= 7; stage = stage + 1)
             token_label[stage] <= token_label[stage-1];
         for (stage = 2; stage <= 5; stage = stage + 1) begin
@@ -256,7 +320,6 @@ module kdet_moments (
     reg  [191:0] memory_write_data;
     wire [191:0] memory_read_data;
 
-    reg          out_pending;
     reg  [3:1]   out_token;
     reg  [7:0]   close_held_label;
     reg  [15:0]  close_held_line;
@@ -371,16 +434,22 @@ module kdet_moments (
     // pick flop drives the whole 192-bit selection.
     localparam integer PICK_COPIES = 4;
     localparam integer PICK_WIDTH = 192 / PICK_COPIES;
+    // The sum register also carries isolated write-backs to the memory, while the older sums shift only
+    // past named ones. When it will hold an isolated sum, each depth is one place further back.
     (* keep *) reg [PICK_COPIES-1:0] pick_sum;
     (* keep *) reg [PICK_COPIES-1:0] pick_previous;
     (* keep *) reg [PICK_COPIES-1:0] pick_earlier;
+    (* keep *) reg [PICK_COPIES-1:0] pick_eldest;
     (* keep *) reg [PICK_COPIES-1:0] pick_rebased;
     reg          in_valid;
+    wire         next_sum_isolated = (token_valid[5] & token_writeback[5]) ? token_isolated[5] : sum_isolated;
+    wire [2:0]   forward_place = token_depth[4] + {2'd0, next_sum_isolated};
 
     always @(posedge clk) begin
-        pick_sum <= {PICK_COPIES{token_forward[4] & (token_depth[4] == 2'd0)}};
-        pick_previous <= {PICK_COPIES{token_forward[4] & (token_depth[4] == 2'd1)}};
-        pick_earlier <= {PICK_COPIES{token_forward[4] & token_depth[4][1]}};
+        pick_sum <= {PICK_COPIES{token_forward[4] & (forward_place == 3'd0)}};
+        pick_previous <= {PICK_COPIES{token_forward[4] & (forward_place == 3'd1)}};
+        pick_earlier <= {PICK_COPIES{token_forward[4] & (forward_place == 3'd2)}};
+        pick_eldest <= {PICK_COPIES{token_forward[4] & (forward_place == 3'd3)}};
         pick_rebased <= {PICK_COPIES{~token_forward[4] & in_present}};
         in_valid <= token_forward[4] | in_present;
     end
@@ -406,6 +475,8 @@ module kdet_moments (
     reg          previous_sv_top;
     reg  [191:0] earlier_record;
     reg          earlier_sv_top;
+    reg  [191:0] eldest_record;
+    reg          eldest_sv_top;
     wire [191:0] in_term;
     genvar       quarter;
     generate
@@ -414,12 +485,14 @@ module kdet_moments (
                 ({PICK_WIDTH{pick_sum[quarter]}} & sum_record[PICK_WIDTH*quarter +: PICK_WIDTH]) |
                 ({PICK_WIDTH{pick_previous[quarter]}} & previous_record[PICK_WIDTH*quarter +: PICK_WIDTH]) |
                 ({PICK_WIDTH{pick_earlier[quarter]}} & earlier_record[PICK_WIDTH*quarter +: PICK_WIDTH]) |
+                ({PICK_WIDTH{pick_eldest[quarter]}} & eldest_record[PICK_WIDTH*quarter +: PICK_WIDTH]) |
                 ({PICK_WIDTH{pick_rebased[quarter]}} & rebased[PICK_WIDTH*quarter +: PICK_WIDTH]);
         end
     endgenerate
     // The top bit of the sv sum sits beside bit 80 of the record, in the second quarter.
     wire         in_sv_top = (pick_sum[1] & sum_sv_top) | (pick_previous[1] & previous_sv_top) |
-                             (pick_earlier[1] & earlier_sv_top) | (pick_rebased[1] & rebased_sv_top);
+                             (pick_earlier[1] & earlier_sv_top) | (pick_eldest[1] & eldest_sv_top) |
+                             (pick_rebased[1] & rebased_sv_top);
     wire [191:0] acc_term = acc_valid ? acc_record : 192'd0;
     wire [7:0]   line_low = line_y[7:0];
 
@@ -496,11 +569,27 @@ module kdet_moments (
     always @(posedge sum_clock) begin
         sum_record <= total;
         sum_sv_top <= total_sv[20];
+        sum_isolated <= token_isolated[5];
+        sum_shift <= in_older ? in_first_shift : acc_first_shift;
+    end
+
+    // Older named sums
+    wire         prior_clock;
+
+    kdet_clock_gate u_prior_gate (
+        .clk(clk),
+        .enable(sum_now & ~sum_isolated),
+        .test_enable(test_mode),
+        .gated_clk(prior_clock)
+    );
+
+    always @(posedge prior_clock) begin
         previous_record <= sum_record;
         previous_sv_top <= sum_sv_top;
         earlier_record <= previous_record;
         earlier_sv_top <= previous_sv_top;
-        sum_shift <= in_older ? in_first_shift : acc_first_shift;
+        eldest_record <= earlier_record;
+        eldest_sv_top <= earlier_sv_top;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -554,7 +643,7 @@ module kdet_moments (
 
     // Line flush
     reg  [1:0]   flush_count;
-    wire         pipeline_empty = (queue_count == 3'd0) & (token_valid == 7'd0) & ~push_writeback & ~push_fold;
+    wire         pipeline_empty = (queue_count == 4'd0) & (token_valid == 7'd0) & ~push_writeback & ~push_fold;
     wire         flush_now = (flush_count != 2'd0) & pipeline_empty & ~line_end;
 
     always @(posedge clk or negedge rst_n) begin
@@ -662,7 +751,11 @@ module kdet_moments (
     // Queue and stream checks
     always @(posedge clk) begin
         if (rst_n)
-            assert ({1'b0, queue_count} + {2'b0, push_count} <= 4'd4 + {3'b0, issue});
+            assert ({1'b0, queue_count} + {3'b0, push_count} <= 5'd8 + {4'b0, issue});
+        if (rst_n & head_valid)
+            assert (!isolated_hit);
+        if (rst_n & token_forward[4])
+            assert (forward_place <= 3'd3);
         if (rst_n & line_end)
             assert (!pixel_valid);
     end
