@@ -14,7 +14,8 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 12
 # make signoff records its figures; the release run adds --release
 SIGNOFF_FLAGS ?= --record
-CASES := workload merges shift limits core_reset closing overloads random_a random_b backpressure
+CASES := workload merges shift limits core_reset closing overloads random_a random_b backpressure \
+	sustained line_index overrun_close writeback_comb queue_comb_dots queue_comb_stripes
 
 .PHONY: all ci model-check function early signoff clock-tree clock-tree-selftest
 all: place
@@ -23,6 +24,7 @@ all: place
 model-check:
 	$(PYTHON) -m unittest tests/test_model.py
 	for name in $(CASES); do $(PYTHON) model/kdet_model.py $$name || exit 1; done
+	for name in sustained_four queue_comb_four; do $(PYTHON) model/kdet_model.py $$name --lanes 4 || exit 1; done
 
 # Sign-off on the sources: lock, design, bench, coverage and mutants
 function:

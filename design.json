@@ -59,12 +59,12 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=merges",
-   "+test=shift",
+   "+test=merges,writeback_comb",
+   "+test=shift,queue_comb_dots",
    "+test=limits",
-   "+test=core_reset",
-   "+test=closing",
-   "+test=overloads",
+   "+test=core_reset,queue_comb_stripes",
+   "+test=closing,sustained",
+   "+test=overloads,line_index,overrun_close",
    "+test=random_a",
    "+test=random_b",
    "+test=backpressure",

@@ -367,7 +367,6 @@ class Model:
         self.close_gap = [0] * (LABELS + 1)
         self.read_latest = [0] * (LABELS + 1)
         self.gap_count = 0
-        self.gap_times = []
         self.late_reads = []
         self.early_frees = collections.Counter()
 
@@ -473,6 +472,7 @@ class Model:
             self._end_line()
         self._apply_writes(cycle)
         self.line_settings = self.active
+        self.line_first = cycle
         self.line_number += 1
         self.line_index = self.line_number & 0xFFFF
         # A short line ends only at this sol, and its gap work runs now.
@@ -535,9 +535,9 @@ class Model:
         self.lost_line = []
         group_y = y >> 2
 
-        # Labels whose free time depends on when the classifier reads them
-        previous_time = self.gap_times[-1] if self.gap_times else -1
-        self.late_reads = [read for read in self.late_reads if read > previous_time]
+        # Labels whose free time depends on when the classifier reads them. A record read before this
+        # line's sol has freed its label before the line's first allocation.
+        self.late_reads = [read for read in self.late_reads if read > self.line_first]
         late = len(self.late_reads)
         early = self.early_frees.get(self.gap_count - 1, 0)
         free_start = len(self.free)
@@ -671,8 +671,6 @@ class Model:
     def _gap(self):
         y = self.line_index
         gap = self.gap_count
-        last = self.line_last
-        self.gap_times.append(last)
         labeled = self.labeled
         touched = self.touched if labeled else set()
         if labeled:

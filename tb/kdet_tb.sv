@@ -15,6 +15,17 @@ module kdet_tb;
     localparam int CFG_TIMEOUT = 400;
     localparam int MAX_MESSAGES = 40;
     localparam int LINE_GAP = 268;
+    localparam int LINE_PERIOD = 780;
+
+    // A record closed in gap c is read by the end of gap c+1, then takes 48 lane cycles and 8 for read and report registers
+    localparam int REPORT_DEADLINE = LINE_PERIOD + LINE_GAP + 48 + 8;
+
+    // The design is built with MUL_LANES = 2. A build with +define+BENCH_MUL_LANES=4 runs the 4-lane case.
+`ifdef BENCH_MUL_LANES
+    localparam int LANES = `BENCH_MUL_LANES;
+`else
+    localparam int LANES = 2;
+`endif
 
     // register map
     localparam logic [7:0] ADDR_ID = 8'h00;
@@ -77,7 +88,11 @@ module kdet_tb;
     wire [31:0] cfg_rdata;
     wire [7:0]  scan_out;
 
-    kdet dut (
+    kdet
+`ifdef BENCH_MUL_LANES
+        #(.MUL_LANES(LANES))
+`endif
+        dut (
         .clk(clk),
         .rst_n(rst_n),
         .sen_rgb_valid(sen_rgb_valid),
@@ -302,6 +317,7 @@ module kdet_tb;
 
     logic [48:0] map_expected[$];
     int          map_words_seen = 0;
+    int          case_start = 0;
     int          map_latency_max = -1;
     int          map_sol_last = -1;
     int          line_cycles_max = 0;
@@ -320,6 +336,12 @@ module kdet_tb;
     int          report_expected_count = 0;
     int          report_matched = 0;
 
+    // report deadlines, by the last profile sample of each line since reset
+    bit          deadlines_on = 1'b0;
+    int          line_end[int];
+    int          late_reports = 0;
+    int          deadline_margin = 0;
+
     // procedural reports: value, compare mask
     logic [63:0] report_want_value[$];
     logic [63:0] report_want_mask[$];
@@ -329,6 +351,7 @@ module kdet_tb;
 
     function automatic void check_map(int now);
         logic [48:0] entry;
+        int input_cycle;
         int due;
         if (map_valid) begin
             map_words_seen++;
@@ -342,11 +365,12 @@ module kdet_tb;
                 return;
             end
             entry = map_expected.pop_front();
-            due = int'(entry[47:17]) + MAP_LATENCY;
+            input_cycle = case_start + int'(entry[47:17]);
+            due = input_cycle + MAP_LATENCY;
             if (!procedural && !stim[entry[47:17]][45])
                 fail($sformatf("expected map word names input cycle %0d, which has no profile sample", entry[47:17]));
-            if (now - int'(entry[47:17]) > map_latency_max)
-                map_latency_max = now - int'(entry[47:17]);
+            if (now - input_cycle > map_latency_max)
+                map_latency_max = now - input_cycle;
             if (due != now)
                 fail($sformatf("map word for input cycle %0d seen in cycle %0d, expected in cycle %0d",
                                entry[47:17], now, due));
@@ -357,7 +381,7 @@ module kdet_tb;
                                map_data, entry[15:0], entry[47:17], entry[16]));
         end else if (map_expected.size() > 0) begin
             entry = map_expected[0];
-            due = int'(entry[47:17]) + MAP_LATENCY;
+            due = case_start + int'(entry[47:17]) + MAP_LATENCY;
             if (due <= now) begin
                 fail($sformatf("missing map word for input cycle %0d, due in cycle %0d, data %04h",
                                entry[47:17], due, entry[15:0]));
@@ -372,10 +396,27 @@ module kdet_tb;
                          report[53:38], report[37:24], report[23:16], report[15:8], report[7:0]);
     endfunction
 
+    function automatic void check_deadline(logic [63:0] report);
+        int line;
+        int lateness;
+        line = int'(report[53:38]);
+        if (!line_end.exists(line))
+            return;
+        lateness = cycle - (case_start + line_end[line] + REPORT_DEADLINE);
+        if (-lateness < deadline_margin)
+            deadline_margin = -lateness;
+        if (lateness > 0) begin
+            late_reports++;
+            fail($sformatf("report %0d cycles after its deadline: %s", lateness, report_text(report)));
+        end
+    endfunction
+
     function automatic void take_report(logic [63:0] report);
         bit found;
         reports_taken++;
         reports_since_reset++;
+        if (deadlines_on)
+            check_deadline(report);
         if (!procedural) begin
             found = 1'b0;
             for (int i = 0; i < report_expected_count && !found; i++) begin
@@ -630,7 +671,7 @@ module kdet_tb;
         forever begin
             if (index >= CFG_DEPTH || cfg_file[index][71:40] == 32'hFFFF_FFFF)
                 break;
-            while (cycle < int'(cfg_file[index][71:40]))
+            while (cycle < case_start + int'(cfg_file[index][71:40]))
                 @(posedge clk);
             start = cycle;
             cfg_transfer(1'b1, cfg_file[index][39:32], cfg_file[index][31:0], unused);
@@ -642,7 +683,15 @@ module kdet_tb;
         cfg_player_done = 1'b1;
     endtask
 
-    task automatic run_case();
+    // lane count that each case was written for, 4 for a name ending in _four
+    function automatic int case_lanes(string name);
+        int size;
+        size = name.len();
+        return size > 5 && name.substr(size - 5, size - 1) == "_four" ? 4 : 2;
+    endfunction
+
+    // One case after another in a run, each from its own core reset
+    task automatic run_case(string name, bit first);
         string base;
         logic [31:0] status;
         logic [31:0] value;
@@ -652,8 +701,14 @@ module kdet_tb;
         int quiet;
         int matched_before;
         bit previous_reset;
+        bit sustained;
 
-        base = {"tests/cases/", test_name};
+        sustained = name == "sustained" || name == "sustained_four";
+        base = {"tests/cases/", name};
+        if (case_lanes(name) != LANES) begin
+            fail($sformatf("case %s is written for %0d lanes, the design has %0d", name, case_lanes(name), LANES));
+            finish_run();
+        end
         foreach (cfg_written[a])
             cfg_written[a] = 1'b0;
         if (!file_exists({base, ".stim"}) || !file_exists({base, ".map"}) || !file_exists({base, ".rpt"})
@@ -679,29 +734,45 @@ module kdet_tb;
             fail($sformatf("case length %0d out of range", case_length));
             finish_run();
         end
+        if (!first && stim[0][0]) begin
+            fail($sformatf("case %s follows another one and does not start with a core reset", name));
+            finish_run();
+        end
 
+        // expected map words are due from this case's first cycle on
+        @(negedge clk);
+        case_start = cycle;
+        cycle_limit = case_start + case_length + DRAIN_CYCLES + 8000;
         map_count = 0;
         while (map_count < MAP_DEPTH && map_file[map_count] !== 48'hFFFF_FFFF_FFFF) begin
             map_expected.push_back({1'b0, map_file[map_count]});
             map_count++;
         end
         report_expected_count = 0;
+        report_matched = 0;
         class3_count = 0;
         while (report_expected_count < REPORT_DEPTH && report_file[report_expected_count] !== 64'hFFFF_FFFF_FFFF_FFFF) begin
             report_used[report_expected_count] = 1'b0;
             report_expected_count++;
         end
-        note($sformatf("case %s: %0d cycles, %0d map words, %0d reports", test_name, case_length, map_count,
+        note($sformatf("case %s: %0d cycles, %0d map words, %0d reports", name, case_length, map_count,
                        report_expected_count));
-        cycle_limit = case_length + DRAIN_CYCLES + 8000;
+        line_end.delete();
+        late_reports = 0;
+        deadline_margin = REPORT_DEADLINE;
+        deadlines_on = sustained;
+        map_sol_last = -1;
+        cfg_player_done = 1'b0;
 
         // register port leaves reset after four reg_clk cycles
         shadow_defaults();
         fork
             begin
-                repeat (4) @(posedge reg_clk);
-                #0.5;
-                reg_rst_n = 1'b1;
+                if (first) begin
+                    repeat (4) @(posedge reg_clk);
+                    #0.5;
+                    reg_rst_n = 1'b1;
+                end
                 play_cfg();
             end
         join_none
@@ -712,13 +783,15 @@ module kdet_tb;
         case_sols = 0;
         case_sols_unclear = 1'b0;
         for (int k = 0; k < case_length; k++) begin
-            @(negedge clk);
-            if (cycle != k)
+            if (k > 0)
+                @(negedge clk);
+            if (cycle != case_start + k)
                 fail($sformatf("stimulus out of step: cycle %0d, word %0d", cycle, k));
             apply_stimulus(stim[k]);
             if (!stim[k][0]) begin
                 case_sols = 0;
                 previous_reset = 1'b1;
+                line_end.delete();
             end else begin
                 if (previous_reset)
                     case_release = k;
@@ -728,6 +801,8 @@ module kdet_tb;
                     if (k - case_release < 8)
                         case_sols_unclear = 1'b1;
                 end
+                if (stim[k][45] && case_sols > 0)
+                    line_end[case_sols - 1] = k;
             end
         end
 
@@ -766,6 +841,10 @@ module kdet_tb;
             if (report_file[i][63:62] == 2'd3)
                 class3_count++;
         end
+        if (deadlines_on)
+            note($sformatf("%0d reports later than %0d cycles after the last sample of their closing line, smallest margin %0d",
+                           late_reports, REPORT_DEADLINE, deadline_margin));
+        deadlines_on = 1'b0;
 
         // status and counters against what the ports showed
         reg_read(ADDR_STATUS, status);
@@ -785,24 +864,25 @@ module kdet_tb;
         reg_read(ADDR_OVERRUN_COUNT, value);
         if (!cfg_written[ADDR_OVERRUN_COUNT] && !cfg_written[ADDR_STATUS] && (value[15:0] != 0) != status[BIT_OVERRUN])
             fail($sformatf("OVERRUN_COUNT %0d disagrees with STATUS.overrun", value));
-        if (test_name == "workload" && value != 0)
-            fail($sformatf("OVERRUN_COUNT %0d in the workload", value));
+        if ((name == "workload" || sustained) && value != 0)
+            fail($sformatf("OVERRUN_COUNT %0d in case %s", value, name));
         reg_read(ADDR_ERROR_COUNT, value);
         if (!cfg_written[ADDR_ERROR_COUNT] && !cfg_written[ADDR_STATUS] && (value[15:0] != 0) != (status[8:4] != 0))
             fail($sformatf("ERROR_COUNT %0d disagrees with STATUS %03h", value, status));
-        if (test_name == "workload") begin
+        if (name == "workload" || sustained) begin
             if (value != 0)
-                fail($sformatf("ERROR_COUNT %0d in the workload", value));
+                fail($sformatf("ERROR_COUNT %0d in case %s", value, name));
             if (status[BIT_OVERRUN] || status[BIT_LABEL_EXHAUSTED] || status[8:4] != 0)
-                fail($sformatf("STATUS %03h shows an overrun or an error in the workload", status));
+                fail($sformatf("STATUS %03h shows an overrun, label exhaustion or an error in case %s", status, name));
             if (status[BIT_TRUNCATED] != (class3_count != 0))
                 fail($sformatf("STATUS.truncated %0d with %0d truncated reports expected", status[BIT_TRUNCATED], class3_count));
+        end
+        if (name == "workload") begin
             $display("FIGURE line_cycles %0d", line_cycles_max);
             $display("FIGURE map_latency %0d", map_latency_max);
         end
-        note($sformatf("map words %0d, reports %0d, longest sol interval %0d, largest map latency %0d",
-                       map_words_seen, reports_taken, line_cycles_max, map_latency_max));
-        finish_run();
+        note($sformatf("case %s done: map words %0d, reports %0d, longest sol interval %0d, largest map latency %0d, %0d errors so far",
+                       name, map_words_seen, reports_taken, line_cycles_max, map_latency_max, error_count));
     endtask
 
     // ------------------------------------------------------------------
@@ -2023,7 +2103,17 @@ module kdet_tb;
                 cycle_limit = 200000;
                 test_resets();
             end
-            default: run_case();
+            default: begin
+                int from;
+                from = 0;
+                for (int i = 0; i <= test_name.len(); i++) begin
+                    if (i == test_name.len() || test_name[i] == ",") begin
+                        run_case(test_name.substr(from, i - 1), from == 0);
+                        from = i + 1;
+                    end
+                end
+                finish_run();
+            end
         endcase
     end
 

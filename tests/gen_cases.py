@@ -119,12 +119,12 @@ class Stimulus:
         self.grow_to(len(self.words) + cycles - 1)
 
 
-def begin(stim, settings):
+def begin(stim, settings, start=0):
     """Reset, initial writes, and the cycle of the first profile sol."""
-    stim.reset(0, RESET_LENGTH)
+    stim.reset(start, RESET_LENGTH)
     for index, (address, data) in enumerate(settings):
-        stim.write(FIRST_WRITE + WRITE_SPACING * index, address, data)
-    return FIRST_WRITE + WRITE_SPACING * max(0, len(settings) - 1) + kdet_model.WRITE_WINDOW + 40
+        stim.write(start + FIRST_WRITE + WRITE_SPACING * index, address, data)
+    return start + FIRST_WRITE + WRITE_SPACING * max(0, len(settings) - 1) + kdet_model.WRITE_WINDOW + 40
 
 
 class Canvas:
@@ -1005,6 +1005,263 @@ def case_backpressure(lanes):
     return stim, model, {'lines': lines}
 
 
+def case_sustained(lanes, stripes=None):
+    rng = random.Random(1010 + lanes)
+    interval = -(-kdet_model.LANE_OPERATIONS // lanes)
+    rate = sustained_rate(interval)
+    if stripes is None:
+        stripes = kdet_model.LABELS - 3 * rate
+    first_seed = 2 * stripes + 2
+    check(first_seed + 2 + 4 * (rate - 1) < kdet_model.PIXELS, 'no room for %d seeds beside %d stripes' % (rate, stripes))
+    last_line = 25
+    lines = last_line + 3
+    canvas = Canvas(lines)
+    codes = (BLACK, DARK, FIBER)
+
+    # Unseeded stripes hold all labels but those that closings at the sustained rate need
+    for index in range(stripes):
+        canvas.vrun(2 * index, 2, last_line, GROW)
+    for y in range(3, last_line + 1):
+        for index in range(rate):
+            canvas.put(y, first_seed + 2 * (y % 2) + 4 * index, codes[(index + y) % 3])
+
+    stim = Stimulus()
+    sol = begin(stim, PAINT_SETTINGS)
+    streams = PaintedStreams(canvas, rng)
+    for k in range(lines):
+        profile, rgb, trc = streams.period(k)
+        stim.line(sol, profile, rgb, trc, rgb_lead=0, trc_lead=0)
+        sol += PERIOD
+    stim.idle(400)
+
+    model = run_model(stim, lanes)
+    check(not model.stats['label_exhausted'] and not model.stats['overrun_lines'], 'sustained closings overloaded')
+    table = reports_by_line(model)
+    counts = [len(table[y]) for y in range(4, last_line + 2)]
+    check(counts == [rate] * len(counts), 'closings per gap %s' % counts)
+    notes = {
+        'lines': lines,
+        'rate': rate,
+        'stripes': stripes,
+        'last_stripe': 2 * stripes - 2,
+        'first_seed': first_seed,
+        'second_seed': first_seed + 2,
+        'lanes': lanes,
+    }
+    return stim, model, notes
+
+
+def place_lines(stim, sol, rng, canvas, plan):
+    """Lines of (samples, idle cycles after), all streams in step; returns the last sample's cycle."""
+    streams = PaintedStreams(canvas, rng)
+    for k, (samples, idle) in enumerate(plan):
+        profile, rgb, trc = streams.period(k)
+        last = stim.line(sol, profile[:samples], rgb[:samples], trc[:samples], rgb_lead=0, trc_lead=0)
+        sol = last + idle + 1
+    return last
+
+
+def case_line_index(lanes):
+    rng = random.Random(1212)
+    stim = Stimulus()
+    full = kdet_model.PIXELS
+    idle = 300
+
+    # Line 6 follows line 5 without an idle cycle
+    canvas = Canvas(8)
+    canvas.rect(3, 4, 10, 20, BLACK)
+    sol = begin(stim, PAINT_SETTINGS)
+    last = place_lines(stim, sol, rng, canvas, [(full, idle)] * 5 + [(full, 0), (full, idle)])
+
+    # Lines 3 to 6 of one sample, their sols one and then two cycles apart
+    for spacing in (0, 1):
+        canvas = Canvas(16)
+        canvas.rect(10, 12, 100, 110, BLACK)
+        sol = begin(stim, PAINT_SETTINGS, last + 2000)
+        plan = [(full, idle)] * 2 + [(full, spacing)] + [(1, spacing)] * 3 + [(1, idle)] + [(full, idle)] * 9
+        last = place_lines(stim, sol, rng, canvas, plan)
+    stim.idle(400)
+
+    model = run_model(stim, lanes)
+    found = [(report.epoch, report.line, report.word & 0xFF, report.word >> 54 & 1)
+             for report in model.reports if not report.lost]
+    check(found == [(0, 5, 2, 0), (1, 13, 3, 0), (2, 13, 3, 0)], 'reports (epoch, line, height, overrun) %s' % found)
+    check(model.stats['short_lines'] == 8, 'short lines %d' % model.stats['short_lines'])
+    return stim, model, {'lines': 7 + 16 + 16}
+
+
+def case_overrun_close(lanes):
+    rng = random.Random(1414)
+    stim = Stimulus()
+    full = kdet_model.PIXELS
+    idle = 300
+    spacings = (0, 1, 2, 5)
+
+    # A run open on line 2, then lines 3 to 6 of one sample whose sols follow within a few cycles
+    last = None
+    for spacing in spacings:
+        canvas = Canvas(13)
+        canvas.hrun(2, 30, 40, BLACK)
+        canvas.rect(9, 10, 100, 110, BLACK)
+        sol = begin(stim, PAINT_SETTINGS, 0 if last is None else last + 2000)
+        plan = [(full, idle)] * 2 + [(full, spacing)] + [(1, spacing)] * 3 + [(1, idle)] + [(full, idle)] * 6
+        last = place_lines(stim, sol, rng, canvas, plan)
+    stim.idle(400)
+
+    model = run_model(stim, lanes)
+    found = sorted((report.epoch, report.line, report.word & 0xFF, report.word >> 54 & 1)
+                   for report in model.reports if not report.lost)
+    wanted = sorted([(part, 3, 1, 1) for part in range(len(spacings))]
+                    + [(part, 11, 2, 0) for part in range(len(spacings))])
+    check(found == wanted, 'reports (epoch, line, height, overrun) %s' % found)
+    check(model.stats['short_lines'] == 4 * len(spacings), 'short lines %d' % model.stats['short_lines'])
+    return stim, model, {'lines': 13 * len(spacings)}
+
+
+def case_writeback_comb(lanes):
+    rng = random.Random(1313)
+    interval = -(-kdet_model.LANE_OPERATIONS // lanes)
+    rate = sustained_rate(interval)
+    teeth = 20
+    last_line = 7
+    lines = last_line + 4
+    canvas = Canvas(lines)
+    codes = (BLACK, DARK, FIBER)
+
+    # Two combs, each joined by a bar on line 2. In the first, a tooth's next write-back in a line follows
+    # two unseeded dots (even lines only) and two stripes, in the second it follows three stripes.
+    second_left = 10 * (teeth - 1) + 4
+    combs = ((0, 10, (2, 6)), (second_left, 8, ()))
+    for left, pitch, dots in combs:
+        canvas.hrun(2, left, left + pitch * (teeth - 1), DARK)
+        for tooth in range(teeth):
+            canvas.vrun(left + pitch * tooth, 2, last_line, DARK if tooth % 2 else BLACK)
+        for tooth in range(teeth - 1):
+            for offset in range(2, pitch, 2):
+                x = left + pitch * tooth + offset
+                if offset in dots:
+                    for y in range(4, last_line + 1, 2):
+                        canvas.put(y, x, GROW)
+                else:
+                    canvas.vrun(x, 4, last_line, codes[(tooth + offset // 2) % 3])
+
+    # Closings at the sustained rate, so that record reads take the port ahead of the write-backs
+    first_seed = second_left + 8 * (teeth - 1) + 4
+    check(first_seed + 2 + 4 * (rate - 1) < kdet_model.PIXELS, 'no room for %d seeds beside the combs' % rate)
+    for y in range(3, last_line + 2):
+        for index in range(rate):
+            canvas.put(y, first_seed + 4 * index + 2 * (y % 2), codes[(index + y) % 3])
+
+    stim = Stimulus()
+    sol = begin(stim, PAINT_SETTINGS)
+    streams = PaintedStreams(canvas, rng)
+    for k in range(lines):
+        profile, rgb, trc = streams.period(k)
+        stim.line(sol, profile, rgb, trc, rgb_lead=0, trc_lead=0)
+        sol += PERIOD
+    stim.idle(400)
+
+    model = run_model(stim, lanes)
+    check(not model.stats['label_exhausted'] and not model.stats['overrun_lines'], 'comb case overloaded')
+    labels = labels_at(model, last_line)
+    for left, pitch, _ in combs:
+        roots = {labels[left + pitch * tooth] for tooth in range(teeth)}
+        check(len(roots) == 1, 'teeth of the comb at column %d carry labels %s' % (left, sorted(roots)))
+    table = reports_by_line(model)
+    counts = [len(table[y]) for y in range(4, last_line + 1)]
+    check(counts == [rate] * len(counts), 'closings per gap %s' % counts)
+    notes = {
+        'lines': lines,
+        'rate': rate,
+        'teeth': teeth,
+        'second_left': second_left,
+        'first_seed': first_seed,
+        'canvas': canvas,
+        'streams': streams,
+    }
+    return stim, model, notes
+
+
+BETWEEN_TEXT = {
+    'dddd': 'four unseeded one-pixel dots on even lines from line 4',
+    'ssdd': 'two seeded stripes from line 4 and then two unseeded one-pixel dots on even lines',
+    'uudd': 'two unseeded stripes from line 4 and then two unseeded one-pixel dots on even lines',
+}
+
+
+def case_queue_comb(lanes, between, comb_lines, seed, teeth=39, rate=27):
+    """Comb of seeded teeth 10 columns apart, four items between teeth: s seeded stripe, u unseeded stripe, d dots."""
+    rng = random.Random(seed)
+    pitch = 10
+    last_line = 3 + comb_lines
+    lines = last_line + 4
+    canvas = Canvas(lines)
+    codes = (BLACK, DARK, FIBER)
+
+    # Teeth joined by a bar on line 2, so every tooth writes back the one root in every line
+    canvas.hrun(2, 0, pitch * (teeth - 1), DARK)
+    for tooth in range(teeth):
+        canvas.vrun(pitch * tooth, 2, last_line, DARK if tooth % 2 else BLACK)
+        for place, kind in enumerate(between, 1):
+            x = pitch * tooth + 2 * place
+            if kind == 's':
+                canvas.vrun(x, 4, last_line, codes[(tooth + place) % 3])
+            elif kind == 'u':
+                canvas.vrun(x, 4, last_line, GROW)
+            else:
+                for y in range(4, last_line + 1, 2):
+                    canvas.put(y, x, GROW)
+
+    # Isolated seeds close beside the comb, so record reads keep the port
+    first_seed = pitch * teeth + 2
+    check(first_seed + 2 + 4 * (rate - 1) < kdet_model.PIXELS, 'no room for %d seeds beside the comb' % rate)
+    for y in range(3, last_line + 2):
+        for index in range(rate):
+            canvas.put(y, first_seed + 4 * index + 2 * (y % 2), codes[(index + y) % 3])
+
+    stim = Stimulus()
+    sol = begin(stim, PAINT_SETTINGS)
+    streams = PaintedStreams(canvas, rng)
+    for k in range(lines):
+        profile, rgb, trc = streams.period(k)
+        stim.line(sol, profile, rgb, trc, rgb_lead=0, trc_lead=0)
+        sol += PERIOD
+    stim.idle(400)
+
+    model = run_model(stim, lanes)
+    check(not model.stats['label_exhausted'] and not model.stats['overrun_lines'], 'comb case overloaded')
+    labels = labels_at(model, last_line)
+    roots = {labels[pitch * tooth] for tooth in range(teeth)}
+    check(len(roots) == 1, 'teeth of the comb carry labels %s' % sorted(roots))
+    table = reports_by_line(model)
+    counts = [len(table[y]) for y in range(4, last_line + 3)]
+    wanted = [rate] * len(counts)
+    wanted[last_line - 3] += 1 + teeth * between.count('s')
+    check(counts == wanted, 'closings per gap %s' % counts)
+    notes = {
+        'lines': lines,
+        'rate': rate,
+        'teeth': teeth,
+        'last_line': last_line,
+        'closing_line': last_line + 1,
+        'between': BETWEEN_TEXT[between],
+        'seeded_stripes': between.count('s'),
+        'first_seed': first_seed,
+        'lanes': lanes,
+        'canvas': canvas,
+        'streams': streams,
+    }
+    return stim, model, notes
+
+
+def case_queue_comb_dots(lanes):
+    return case_queue_comb(lanes, 'dddd', 3, 1515)
+
+
+def case_queue_comb_stripes(lanes):
+    return case_queue_comb(lanes, 'ssdd', 3, 1516)
+
+
 def describe(name, notes):
     text = {
         'workload': 'Every line starts 780 cycles after the one before, with 512 profile samples in a row, RGB 8 '
@@ -1060,8 +1317,40 @@ def describe(name, notes):
         'backpressure': 'About 20 closings a gap while rpt_ready is low for seven lines, low every other cycle, '
                         'low 80% of the time at random, low for six lines, and low from line 44 to the end, so the '
                         'last reports leave in the drain.',
-    }[name]
-    return text.format(**notes)
+        'sustained': 'Closings at the sustained rate of {lanes} lanes while every other label is held. Lines start '
+                     '780 cycles apart with all streams in step. {stripes} unseeded stripes one pixel wide at the even '
+                     'columns 0 to {last_stripe} run from line 2 to line 25, and from line 3 on {rate} isolated seeds '
+                     'a line, at columns {first_seed} + 4k on even lines and {second_seed} + 4k on odd lines, close '
+                     'in the next gap. That takes all 255 labels if every record is read by the end of the gap after '
+                     'its closing. Each report is due by then plus its lane schedule, and label_exhausted must stay '
+                     'clear.',
+        'line_index': 'Three parts, each after a core reset, with 300 idle cycles between lines and all streams '
+                      'in step. First a seeded region of 11 x 2 pixels on lines 3 and 4, with line 6 starting in the '
+                      'cycle after the last sample of line 5 (closing line 5, height 2). Then lines 3 to 6 of one '
+                      'sample each, their sols one cycle apart and in the third part two cycles apart, with a seeded '
+                      'region on lines 10 to 12 (closing line 13, height 3).',
+        'overrun_close': 'Four parts, each after a core reset, with 300 idle cycles between lines and all streams in '
+                         'step. A seeded run of 11 pixels on line 2 is still open when lines 3 to 6 arrive with one '
+                         'sample each, their sols 1, 2, 3 and then 6 cycles apart in the four parts. Line 3 is an '
+                         'overrun line, so the run closes there (closing line 3, height 1, bit 54 set). A seeded '
+                         'region on lines 9 and 10 then shows that the line index went on counting (closing line 11, '
+                         'height 2).',
+        'writeback_comb': 'Write-backs of one root close behind each other while record reads take the moment '
+                          'memories first. Two seeded combs of {teeth} teeth are joined by a bar on line 2 and run to '
+                          'line 7. Between the teeth of the first (pitch 10) lie two seeded stripes and two unseeded '
+                          'dots on even lines, so a tooth\'s write-back follows four others. Between those of the '
+                          'second (pitch 8, from column {second_left}) lie three seeded stripes, so it follows three '
+                          'others and takes the oldest forwarded sum. {rate} isolated seeds a line from column '
+                          '{first_seed} close at the sustained rate.',
+        'queue_comb': 'Write-backs of one root pile up while record reads take the moment memories first '
+                      '({lanes} lanes). '
+                      '{teeth} seeded teeth 10 columns apart are joined by a bar on line 2 and run to line '
+                      '{last_line}. Between the teeth lie {between}, and from line 3 on {rate} isolated seeds a line '
+                      'from column {first_seed} close in the next gap. The queue of eight must never overflow and '
+                      'the comb must close as one region on line {closing_line}.',
+    }
+    key = 'queue_comb' if name.startswith('queue_comb') else name.replace('_four', '')
+    return text[key].format(**notes)
 
 
 def write_readme(summary, lanes):
@@ -1082,8 +1371,15 @@ expected outputs come from the reference model in ``model/kdet_model.py``.
 ``python3 tests/gen_cases.py`` rewrites all cases and this page, and
 ``python3 model/kdet_model.py NAME`` derives the expected outputs of case NAME
 again and compares them with the files. The cases were written for
-``MUL_LANES`` = {lanes}, which sets the closing rate of ``workload`` and
-``closing``, so both commands take ``--lanes`` for another value.
+``MUL_LANES`` = {lanes}, which sets the closing rate of ``workload``,
+``closing`` and ``sustained``, so both commands take ``--lanes`` for another
+value. ``sustained_four`` and ``queue_comb_four`` are always written for 4
+lanes. The model compares them with ``--lanes 4``, and the testbench runs a
+case whose name ends in ``_four`` only when built with
+``+define+BENCH_MUL_LANES=4``.
+
+A bench run may name several cases (``+test=closing,sustained``). The
+testbench plays them one after another, each from the core reset at its start.
 
 Files
 -----
@@ -1177,6 +1473,14 @@ CASE_LIST = [
     ('random_a', lambda lanes: case_random(lanes, 1001, 60, 0.10, 0.3)),
     ('random_b', lambda lanes: case_random(lanes, 2002, 55, 0.15, 0.6)),
     ('backpressure', case_backpressure),
+    ('sustained', case_sustained),
+    ('sustained_four', lambda lanes: case_sustained(4)),
+    ('line_index', case_line_index),
+    ('overrun_close', case_overrun_close),
+    ('writeback_comb', case_writeback_comb),
+    ('queue_comb_dots', case_queue_comb_dots),
+    ('queue_comb_stripes', case_queue_comb_stripes),
+    ('queue_comb_four', lambda lanes: case_queue_comb(4, 'uudd', 3, 1517)),
 ]
 
 
@@ -1193,7 +1497,7 @@ def main():
         stim, model, notes = build(arguments.lanes)
         write_files(name, stim, model)
         summary.append((name, len(stim.words), len(stim.sols), model.stats['reports'], notes))
-        print('%-12s %7d cycles %4d lines %6d words %5d reports  %.1f s'
+        print('%-18s %7d cycles %4d lines %6d words %5d reports  %.1f s'
               % (name, len(stim.words), len(stim.sols), len(model.map_words), model.stats['reports'],
                  time.time() - started))
     if not arguments.only:

@@ -193,8 +193,20 @@ class RegionTest(unittest.TestCase):
     def test_dense(self):
         self.check_scene(41, lines=40, density=0.14)
 
+    def test_queue_combs(self):
+        for name, build_case in gen_cases.CASE_LIST:
+            if not name.startswith('queue_comb'):
+                continue
+            with self.subTest(case=name):
+                _, model, notes = build_case(kdet_model.DEFAULT_LANES)
+                self.assertEqual(model.interval, -(-kdet_model.LANE_OPERATIONS // notes['lanes']))
+                seed_lines = notes['last_line'] - 1
+                self.assertEqual(model.stats['reports'],
+                                 seed_lines * notes['rate'] + 1 + notes['teeth'] * notes['seeded_stripes'])
+                self.compare(model, notes['canvas'], notes['streams'])
+
     def test_painted_cases(self):
-        for build_case in (gen_cases.case_merges, gen_cases.case_workload):
+        for build_case in (gen_cases.case_merges, gen_cases.case_workload, gen_cases.case_writeback_comb):
             with self.subTest(case=build_case.__name__):
                 _, model, notes = build_case(kdet_model.DEFAULT_LANES)
                 self.compare(model, notes['canvas'], notes['streams'])
@@ -234,6 +246,16 @@ class OpenTimingTest(unittest.TestCase):
         model = self.build(11, reset_after=300, ready_low=True)
         self.assertEqual(sum(1 for report in model.reports if report.epoch == 0 and not report.lost), 0)
         self.assertEqual(model.stats['reports_lost_at_reset'], 255)
+
+
+class SustainedClosingTest(unittest.TestCase):
+    def test_labels_free_after_next_gap(self):
+        # Every record is read by the end of the gap after its closing, so 255 labels just suffice
+        _, model, notes = gen_cases.case_sustained(kdet_model.DEFAULT_LANES)
+        self.assertEqual(model.stats['reports'], 23 * notes['rate'])
+        self.assertEqual(model.stats['label_exhausted'], 0)
+        with self.assertRaisesRegex(kdet_model.CaseError, 'depends on when closed labels are read'):
+            gen_cases.case_sustained(kdet_model.DEFAULT_LANES, notes['stripes'] + 1)
 
 
 class RegistrationTest(unittest.TestCase):
