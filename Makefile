@@ -35,7 +35,7 @@ early: $(BUILD_DIR)/5_place.odb
 	$(SIGNOFF) run signoff/kdet.toml --early $(BUILD_DIR)/5_place.odb --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 
 # The test command of the README
-ci: model-check function reset-paths reset-paths-selftest ci-flow early
+ci: model-check function bench-four reset-paths reset-paths-selftest ci-flow early
 
 # Insertion delay and skew of the routed tree, with the ECO's extraction
 clock-tree: $(FINAL).odb
@@ -53,7 +53,7 @@ OWN_CHECK_GROUPS := views acceptance scan-flush xcheck test-handoff analysis
 OWN_CHECKS_views := views view-check view-check-selftest
 OWN_CHECKS_acceptance := acceptance acceptance-selftest clock-tree clock-tree-selftest
 OWN_CHECKS_scan-flush := scan-flush scan-flush-selftest
-OWN_CHECKS_xcheck := xcheck xcheck-selftest reset-paths reset-paths-selftest
+OWN_CHECKS_xcheck := xcheck xcheck-selftest reset-paths reset-paths-selftest bench-four
 OWN_CHECKS_test-handoff := scan-chains scan-chains-selftest test-mode-check test-mode-check-selftest \
 	capture-test capture-test-selftest
 OWN_CHECKS_analysis := metal5-usage metal5-usage-selftest padding-density padding-density-selftest \

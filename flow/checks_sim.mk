@@ -8,7 +8,7 @@ SCAN_SIMULATORS ?= verilator,icarus
 SIM_DIR ?= $(BUILD_DIR)/sim
 
 .PHONY: scan-flush scan-flush-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest
-.PHONY: reset-paths reset-paths-selftest
+.PHONY: reset-paths reset-paths-selftest bench-four
 
 # Every chain of NETLIST flushed in shift mode, two-state and four-state
 scan-flush:
@@ -63,3 +63,24 @@ reset-paths-selftest:
 	grep -q "read-data gate reaches an asynchronous flop (.*u_regfile.accessing" $$damaged/check.log || { \
 		echo "reset-paths-selftest FAIL: the check failed for another reason"; exit 1; }; \
 	echo "reset-paths-selftest PASS"
+
+# The 4-lane cases, on the design built with MUL_LANES = 4. The sign-off
+# bench builds the delivered 2 lanes, and its mutants read the RTL with the
+# parameters resolved, so a bench that sets MUL_LANES runs here instead.
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_FOUR_TESTS ?= sustained_four,queue_comb_four
+BENCH_FOUR := $(SIM_DIR)/bench_four
+
+bench-four:
+	rm -rf $(BENCH_FOUR) && mkdir -p $(BENCH_FOUR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-DBENCH_MUL_LANES=4 --top-module kdet_tb -o bench --Mdir $(BENCH_FOUR)/obj -j 4 \
+		$(addprefix $(SRAM_MODELS)/,$(addsuffix .v,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))'))) \
+		$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v scripts/sim_clock_gates.v \
+		$(RTL_FILES) tb/kdet_tb.sv > $(BENCH_FOUR)/build.log 2>&1 || { tail -20 $(BENCH_FOUR)/build.log; exit 1; }
+	$(BENCH_FOUR)/obj/bench +test=$(BENCH_FOUR_TESTS) +period_ns=8.333 > $(BENCH_FOUR)/run.log 2>&1; \
+		status=$$?; tail -5 $(BENCH_FOUR)/run.log; \
+		[ $$status -eq 0 ] && grep -qx "BENCH PASS" $(BENCH_FOUR)/run.log && \
+		! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(BENCH_FOUR)/run.log || { echo "bench-four FAIL"; exit 1; }; \
+		echo "bench-four PASS"

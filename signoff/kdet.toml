@@ -27,14 +27,6 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The same testbench on a design built with four multiplier lanes
-[[extra_bench]]
-top = "kdet_tb"
-files = ["tb/kdet_tb.sv"]
-defines = ["BENCH_MUL_LANES=4"]
-timescale = "1ns/1ps"
-plusargs = ["+test=sustained_four,queue_comb_four"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
