@@ -671,10 +671,12 @@ Clock routing
     short stubs on Metal2 and Metal3 that its access points need, counted as
     the segments that lie within the pin's shape grown by 1.0 um (two
     routing pitches). Every other segment of a trunk net off Metal4 and
-    Metal5 is a violation. The ``reg_clk`` pin is on Metal4 at the north
-    edge. The ``clk`` pin is on Metal3 at the west edge with its root
-    buffer placed at the pin, so the port net is a short stub and the trunk
-    starts at the buffer's output.
+    Metal5 is a violation. The rule's spacing also holds against a
+    default-width wire on a reserved Metal5 track, so on Metal5 a trunk
+    uses only the tracks 4n, two tracks from the nearest reserved one. The
+    ``reg_clk`` pin is on Metal4 at the north edge. The ``clk`` pin is on
+    Metal3 at the west edge with its root buffer placed at the pin, so the
+    port net is a short stub and the trunk starts at the buffer's output.
 
 Test
 ----

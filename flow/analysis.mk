@@ -15,7 +15,8 @@ metal5-usage:
 		$(OPENROAD) -no_splash -exit scripts/metal5_usage.tcl
 
 # A copy with a signal wire on a reserved track must fail, and so must a
-# missing database.
+# missing database. A copy with the trunk rule taken from one trunk net
+# must fail with one trunk net without the rule more than the database.
 metal5-usage-selftest:
 	@mkdir -p $(ANALYSIS_DIR)
 	$(ANALYSIS_ENV) METAL5_ODB=$(ANALYSIS_ODB) METAL5_DAMAGE_COPY=$(ANALYSIS_DIR)/metal5_damaged.odb \
@@ -35,6 +36,21 @@ metal5-usage-selftest:
 	cat $(ANALYSIS_DIR)/metal5_missing.log | grep -E "MISSING|FAIL"; \
 	if [ $$status -eq 0 ]; then echo "metal5 selftest: FAIL, a missing database passed"; exit 1; fi; \
 	echo "metal5 selftest: missing database fails with exit $$status as expected"
+	$(ANALYSIS_ENV) METAL5_ODB=$(ANALYSIS_ODB) METAL5_DAMAGE=rule METAL5_DAMAGE_COPY=$(ANALYSIS_DIR)/metal5_no_rule.odb \
+		$(OPENROAD) -no_splash -exit scripts/metal5_usage.tcl
+	@status=0; \
+	$(ANALYSIS_ENV) METAL5_ODB=$(ANALYSIS_ODB) METAL5_REPORT=$(ANALYSIS_DIR)/metal5_baseline.txt \
+		$(OPENROAD) -no_splash -exit scripts/metal5_usage.tcl > $(ANALYSIS_DIR)/metal5_baseline.log 2>&1 || true; \
+	$(ANALYSIS_ENV) METAL5_ODB=$(ANALYSIS_DIR)/metal5_no_rule.odb METAL5_REPORT=$(ANALYSIS_DIR)/metal5_no_rule.txt \
+		$(OPENROAD) -no_splash -exit scripts/metal5_usage.tcl > $(ANALYSIS_DIR)/metal5_no_rule.log 2>&1 || status=$$?; \
+	rm -f $(ANALYSIS_DIR)/metal5_no_rule.odb; \
+	pattern='s/^trunk nets without the double-spacing rule: //p'; \
+	base=$$(sed -n "$$pattern" $(ANALYSIS_DIR)/metal5_baseline.log); \
+	count=$$(sed -n "$$pattern" $(ANALYSIS_DIR)/metal5_no_rule.log); \
+	grep -E "^(trunk nets without|metal5 usage:)" $(ANALYSIS_DIR)/metal5_no_rule.log; \
+	if [ $$status -eq 0 ] || [ -z "$$base" ] || [ "$$count" != "$$((base + 1))" ]; then \
+		echo "metal5 selftest: FAIL, the copy without the rule on one trunk net gave '$$count' against '$$base' (exit $$status)"; exit 1; fi; \
+	echo "metal5 selftest: copy without the rule on one trunk net fails with exit $$status, $$count trunk nets without it against $$base"
 
 padding-density:
 	@mkdir -p $(ANALYSIS_DIR)

@@ -140,6 +140,7 @@ report_stage_timing closure_start
 # Repair on the extraction
 set before [cell_states]
 remove_fillers
+assign_trunk_rule
 global_route -start_incremental
 repair_timing -setup -setup_margin $closure_setup_margin -sequence $closure_setup_moves -skip_last_gasp -skip_buffer_removal
 report_stage_timing closure_sized

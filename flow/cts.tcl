@@ -686,27 +686,18 @@ puts "macros clocked earlier: $advanced"
 
 # Trunk rule
 # Every clock net above the leaf level, one that drives no register or macro
-# clock pin, gets double spacing and stays on Metal4 and Metal5.
-set spacing {}
-foreach layer {Metal4 Metal5} {
-    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-    lappend spacing $layer [expr {2 * [$tech_layer getSpacing] / double($dbu)}]
-}
-create_ndr -name clock_trunk -spacing $spacing
-set trunks 0
+# clock pin, gets double spacing and stays on Metal4 and Metal5. Later
+# stages that change the clock nets call assign_trunk_rule again.
+source $::env(FLOW_DIR)/trunk_rule.tcl
+assign_trunk_rule
 set leaves 0
 set worst_fanout 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set worst_fanout [expr {max($worst_fanout, [llength [clock_loads $net]])}]
-    if {[is_leaf_net $net]} {
-        incr leaves
-        continue
-    }
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunks
+    if {[is_leaf_net $net]} { incr leaves }
 }
-puts "clock nets: $trunks trunk nets with the rule, $leaves leaf nets, largest fanout $worst_fanout"
+puts "clock nets: $leaves leaf nets, largest fanout $worst_fanout"
 detailed_placement
 
 # Port budgets follow the tree

@@ -132,6 +132,8 @@ proc repair_macro_pins {} {
 set macro_ties 0
 set macro_buffers 0
 
+source $::env(FLOW_DIR)/trunk_rule.tcl
+
 # Registers still on trunk nets
 # The clock stage moves registers off trunk nets onto a leaf net with room;
 # where every leaf net nearby was full, a register stays on the trunk
@@ -163,6 +165,7 @@ proc leaf_buffer_trunk_registers {} {
         }
     }
     puts "registers on trunk nets given a leaf buffer: $count"
+    assign_trunk_rule
 }
 set trunk_leaves 0
 

@@ -40,10 +40,20 @@ write_db $build/12_eco_routed.odb
 
 remove_fillers
 # The antenna passes keep the trunks' wires (trunk_antenna_passes of
-# flow/trunk_layers.tcl).
+# flow/trunk_layers.tcl), except that a trunk which takes a diode is routed
+# again on the signal range, where it may leave Metal4 and Metal5 or take a
+# Metal5 track beside a reserved one. This stage has no trunk pass to route
+# it again, so it stops if any trunk's wire changed.
 set trunks [trunk_nets {clk reg_clk}]
+set before [dict create]
+foreach net $trunks { dict set before [$net getName] [wire_signature $net] }
 set remaining [trunk_antenna_passes eco_setup "the routed database is 12_eco_routed.odb" $trunks]
 if {$remaining} { error "$remaining antenna nets after the setup ECO" }
+set changed {}
+foreach net $trunks {
+    if {[wire_signature $net] ne [dict get $before [$net getName]]} { lappend changed [$net getName] }
+}
+if {[llength $changed]} { error "[llength $changed] trunk nets routed again by the setup ECO's antenna passes: [lrange $changed 0 9]" }
 foreach report [glob -nocomplain $reports/eco_setup*_antenna_drc.rpt] {
     set markers [router_markers $report]
     if {$markers} { error "$markers router violations in [file tail $report]" }

@@ -125,6 +125,10 @@ proc eco_nets {changed distance} {
     return [dict values $nets]
 }
 
+# Sizing leaves the clock nets as they are. A new trunk would need the
+# trunk stage's routing, so the stage stops on one.
+set new_trunks [assign_trunk_rule]
+if {$new_trunks} { error "setup ECO: $new_trunks trunk nets without the trunk rule, which only the trunk stage routes" }
 set trunks [trunk_nets {clk reg_clk}]
 set trunk_names [dict create]
 foreach net $trunks { dict set trunk_names [$net getName] 1 }

@@ -2,10 +2,12 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings_route.tcl
 source $::env(FLOW_DIR)/rebuffer.tcl
+source $::env(FLOW_DIR)/trunk_rule.tcl
 
 open_stage $build/6_cts.odb 1
 set block [ord::get_db_block]
 apply_padding
+assign_trunk_rule
 
 # Layers and capacity
 # Crowding Metal2 slows the detailed router, so Metal2 and Metal3 keep more

@@ -25,19 +25,6 @@ proc router_markers {report} {
     return $markers
 }
 
-# A wire's opcodes and data, and the net's pins
-proc wire_signature {net} {
-    set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return [list none $pins] }
-    set codes {}
-    set length [$wire length]
-    for {set index 0} {$index < $length} {incr index} {
-        lappend codes [$wire getOpcode $index] [$wire getData $index]
-    }
-    return [list $codes $pins]
-}
-
 foreach report [glob -nocomplain $reports/${name}*_antenna*] { file delete $report }
 read_db $build/$::env(TRUNK_ANTENNA_IN).odb
 set block [ord::get_db_block]

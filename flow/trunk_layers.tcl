@@ -9,62 +9,7 @@
 # openroad process of its own: a second detailed_route in one session keeps
 # the router's copy of the design and ignores both the range and the marks.
 
-# Trunk nets
-# As make acceptance counts them: clock nets from the clock ports through
-# buffers, inverters and clock gates, and nets marked CLOCK, that drive no
-# flop, latch or macro clock pin.
-proc clock_sink {iterm} {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} { return 1 }
-    return [regexp {^sg13g2_(s?dfr|sdf|dfr|dll|dlh|dfs)} [$master getName]]
-}
-
-proc clock_gate {master} {
-    return [regexp {^sg13g2_s?lgcp} [$master getName]]
-}
-
-proc signal_mterms {master direction} {
-    set names {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        if {[$mterm getIoType] eq $direction} { lappend names [$mterm getName] }
-    }
-    return $names
-}
-
-proc trunk_nets {ports} {
-    set block [ord::get_db_block]
-    set pending {}
-    foreach name $ports {
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "clock port $name has no net" }
-        lappend pending [$bterm getNet]
-    }
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} { lappend pending $net }
-    }
-    set seen [dict create]
-    set trunks {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-            if {[clock_sink $iterm]} { set leaf 1; continue }
-            set master [[$iterm getInst] getMaster]
-            set gated [expr {[clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"}]
-            if {!$gated && [llength [signal_mterms $master INPUT]] != 1} continue
-            foreach output [signal_mterms $master OUTPUT] {
-                set next [[[$iterm getInst] findITerm $output] getNet]
-                if {$next ne "NULL"} { lappend pending $next }
-            }
-        }
-        if {!$leaf} { lappend trunks $net }
-    }
-    return $trunks
-}
+source $::env(FLOW_DIR)/trunk_rule.tcl
 
 # Wire type of a whole net
 # The router takes a net as fixed when the first path of its wire is FIXED,
@@ -293,6 +238,19 @@ proc restore_guides {held} {
 # flow/eco_procs.tcl.
 proc trunk_pins {net} {
     return [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]]
+}
+
+# A wire's opcodes and data, and the net's pins
+proc wire_signature {net} {
+    set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return [list none $pins] }
+    set codes {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        lappend codes [$wire getOpcode $index] [$wire getData $index]
+    }
+    return [list $codes $pins]
 }
 
 proc trunk_antenna_pass {name trunks} {

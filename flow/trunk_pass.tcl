@@ -98,9 +98,45 @@ proc macro_edge_strips {layer_name depth} {
     }
     return $strips
 }
+
+# Metal5 bands round the reserved tracks, for the same passes
+# A trunk must stay the rule's 0.42 um from a chip wire on a reserved
+# track, but a wire on the track beside it (4n+1 or 4n+3) lies 0.22 um
+# away, and the obstruction of flow/pdn.tcl is only as wide as the chip's
+# wire. Each band is that wire grown by the rule's spacing less the default
+# spacing, 0.62 um in all. A trunk that keeps only the default 0.21 um from
+# a band then keeps 0.42 um from the chip's wire, and one that keeps the
+# rule's spacing from it can still use track 4n, 0.43 um away. The bands
+# are not written, so that signal nets keep tracks 4n+1 and 4n+3.
+proc reserved_track_bands {} {
+    global reserved_layer reserved_period reserved_phase track_pitch_y
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $reserved_layer]
+    set rule [$block findNonDefaultRule clock_trunk]
+    if {$rule eq "NULL" || [$rule getLayerRule $layer] eq "NULL"} { error "no clock_trunk rule on $reserved_layer" }
+    set half [expr {[$layer getWidth] / 2 + [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+    set step [expr {round($reserved_period * $track_pitch_y * $dbu)}]
+    set die [$block getDieArea]
+    set centre [expr {[[$block getCoreArea] yMin] + round($reserved_phase * $track_pitch_y * $dbu)}]
+    while {$centre - $step > [$die yMin]} { incr centre -$step }
+    set bands {}
+    for {} {$centre < [$die yMax]} {incr centre $step} {
+        lappend bands [odb::dbObstruction_create $block $layer [$die xMin] [expr {max([$die yMin], $centre - $half)}] \
+            [$die xMax] [expr {min([$die yMax], $centre + $half)}]]
+    }
+    return $bands
+}
+
 if {$mode in {first trunks}} {
     set strips [macro_edge_strips Metal4 $strip_depth]
     puts "$name: [llength $strips] Metal4 strips of $strip_depth um along the macro edges"
+    set bands [reserved_track_bands]
+    set dbu [$block getDbUnitsPerMicron]
+    set band_box [[lindex $bands 0] getBBox]
+    puts [format "%s: %d %s bands of %.2f um round the reserved tracks, the lowest from y = %.2f to %.2f um" \
+        $name [llength $bands] $reserved_layer [expr {[$band_box getDY] / double($dbu)}] \
+        [expr {[$band_box yMin] / double($dbu)}] [expr {[$band_box yMax] / double($dbu)}]]
 }
 
 if {$mode eq "first"} {
@@ -150,6 +186,7 @@ if {$mode eq "first"} {
 }
 if {$mode in {first trunks}} {
     foreach strip $strips { odb::dbObstruction_destroy $strip }
+    foreach band $bands { odb::dbObstruction_destroy $band }
 }
 # The trunks stay FIXED in the database written, so that a later pass or
 # the antenna passes keep them; the cleanup stage marks them ROUTED at its end.

@@ -111,6 +111,10 @@ foreach net [$block getNets] {
     incr unrouted
 }
 puts "trunk stage: [llength $moved] trunk cells mirrored or moved, $unrouted nets unrouted"
+# GRT-0273 (Disabled NDR) only resets the net's cost inside the global
+# router. The net keeps its rule in the database, and the detailed router
+# still applies it.
+assign_trunk_rule
 set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-$max_routing_layer $upper_adjustment

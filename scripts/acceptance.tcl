@@ -1,4 +1,4 @@
-# Acceptance counts of the routed kdet database: clock trunk layers, padding, reserved Metal5 tracks
+# Acceptance counts of the routed kdet database: clock trunk layers, padding, reserved Metal5 tracks, trunk rule and spacing
 foreach {name value} {FLOW_DIR flow BUILD_DIR build/kdet DESIGN_TOP kdet THREADS 4} {
     if {![info exists ::env($name)]} { set ::env($name) $value }
 }
@@ -362,8 +362,68 @@ foreach inst [$block getInsts] {
 puts "reserved $reserved_layer track overlaps: [llength $reserved_offenders]"
 foreach line [lrange $reserved_offenders 0 $shown-1] { puts "  $line" }
 
+# 4. Trunk rule
+# Every trunk net carries a non-default rule with at least twice the
+# minimum spacing on each trunk layer.
+proc double_spacing {rule} {
+    if {$rule eq "NULL"} { return 0 }
+    foreach name $::trunk_layers {
+        set layer [$::tech findLayer $name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL" || [$layer_rule getSpacing] < 2 * [$layer getSpacing]} { return 0 }
+    }
+    return 1
+}
+set ruled 0
+set rule_offenders {}
+dict for {name entry} $clock_nets {
+    lassign $entry net leaf
+    if {$leaf} continue
+    if {[double_spacing [$net getNonDefaultRule]]} {
+        incr ruled
+    } else {
+        lappend rule_offenders $name
+    }
+}
+puts "trunk nets: $trunk_count, with the double-spacing rule: $ruled"
+puts "trunk nets without the double-spacing rule: [llength $rule_offenders]"
+foreach line [lrange $rule_offenders 0 $shown-1] { puts "  $line" }
+
+# 5. Trunks beside reserved tracks
+# The chip may route a wire of default width on any reserved track, and the
+# trunk rule's spacing holds against it too. Every trunk shape on the
+# reserved layer, wire or via landing, must keep twice the minimum spacing
+# from such a wire. On Metal5 that leaves only tracks 4n to the trunks.
+set chip_half [expr {[$reserved_layer_object getWidth] / 2}]
+set trunk_spacing [expr {2 * [$reserved_layer_object getSpacing]}]
+set keep [expr {$chip_half + $trunk_spacing}]
+set spacing_offenders {}
+dict for {name entry} $clock_nets {
+    lassign $entry net leaf
+    if {$leaf || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+        lassign $shape kind layer x1 y1 x2 y2
+        if {$layer ne $reserved_layer_object} continue
+        set low [expr {max(0, int(ceil(double($y1 - $keep - $first) / $period)))}]
+        set high [expr {min(($last - $first) / $period, int(floor(double($y2 + $keep - $first) / $period)))}]
+        for {set track $low} {$track <= $high} {incr track} {
+            set centre [expr {$first + $track * $period}]
+            set gap [expr {max($y1 - $centre - $chip_half, $centre - $chip_half - $y2)}]
+            if {$gap >= $trunk_spacing} continue
+            lappend spacing_offenders [format "%s %s (%.3f %.3f) (%.3f %.3f), %.3f um from the wire on the reserved track at y = %.2f" \
+                $kind $name [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
+                [expr {$y2 / double($dbu)}] [expr {$gap / double($dbu)}] [expr {$centre / double($dbu)}]]
+            break
+        }
+    }
+}
+puts [format "trunk shapes on %s closer than %.2f um to a wire on a reserved track: %d" $reserved_layer \
+    [expr {$trunk_spacing / double($dbu)}] [llength $spacing_offenders]]
+foreach line [lrange $spacing_offenders 0 $shown-1] { puts "  $line" }
+
 # Verdict
-set counts [list [llength $trunk_offenders] [llength $padding_offenders] [llength $reserved_offenders]]
+set counts [list [llength $trunk_offenders] [llength $padding_offenders] [llength $reserved_offenders] \
+    [llength $rule_offenders] [llength $spacing_offenders]]
 if {[llength $missing] || [tcl::mathop::+ {*}$counts] > 0} {
     puts "acceptance: FAIL (counts [join $counts { }], [llength $missing] missing)"
     exit 1

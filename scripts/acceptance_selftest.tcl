@@ -18,6 +18,8 @@ set count_lines {
     {^clock trunk segments off \S+ and \S+: (\d+)$}
     {^padding violations: (\d+)$}
     {^reserved \S+ track overlaps: (\d+)$}
+    {^trunk nets without the double-spacing rule: (\d+)$}
+    {^trunk shapes on \S+ closer than \S+ um to a wire on a reserved track: (\d+)$}
 }
 proc run_acceptance {path} {
     set status [catch {exec env ACCEPT_ODB=$path $::openroad_binary -no_splash -exit scripts/acceptance.tcl 2>@1} output]
@@ -59,6 +61,25 @@ proc add_wire {block net path} {
     $encoder end
 }
 
+# The first clock net into buffers only (a trunk in the report) that has a
+# wire or a non-default rule, as property asks, or "" if there is none
+proc trunk_with {block property} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        if {$property eq "wire" && [$net getWire] eq "NULL"} continue
+        if {$property eq "rule" && [$net getNonDefaultRule] eq "NULL"} continue
+        set loads 0
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+        }
+        if {$loads > 0 && $loads == $buffers} { return $net }
+    }
+    return ""
+}
+
 # Occupants of each row sorted by x, as {x1 x2 padded inst}
 proc rows_of {block} {
     set rows [dict create]
@@ -94,21 +115,7 @@ set cases {
     trunk_metal3 0 {
         # A routed clock net into buffers only is a trunk, and gets one
         # Metal3 segment more.
-        set trunk ""
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-            set loads 0
-            set buffers 0
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                incr loads
-                if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
-            }
-            if {$loads > 0 && $loads == $buffers} {
-                set trunk $net
-                break
-            }
-        }
+        set trunk [trunk_with $block wire]
         if {$trunk ne ""} {
             puts "selftest trunk_metal3: on routed trunk net [$trunk getName]"
             add_wire $block $trunk {{layer Metal3} {point 400000 320000} {point 420000 320000}}
@@ -120,6 +127,8 @@ set cases {
             set first [odb::dbInst_create $block $master selftest_trunk_first]
             set second [odb::dbInst_create $block $master selftest_trunk_second]
             set trunk [odb::dbNet_create $block selftest_trunk]
+            set rule [$block findNonDefaultRule clock_trunk]
+            if {$rule ne "NULL"} { $trunk setNonDefaultRule $rule }
             set leaf [odb::dbNet_create $block selftest_leaf]
             [$first findITerm A] connect $root
             [$first findITerm X] connect $trunk
@@ -167,6 +176,34 @@ set cases {
         set swire [lindex [[$block findNet VDD] getSWires] 0]
         odb::dbSBox_create $swire [[[$block getDataBase] getTech] findLayer Metal5] 500000 [expr {$y - 500}] 520000 [expr {$y + 500}] STRIPE
     }
+    trunk_without_rule 3 {
+        set trunk [trunk_with $block rule]
+        if {$trunk eq ""} { error "no trunk net with a rule to take it from" }
+        puts "selftest trunk_without_rule: rule taken from [$trunk getName]"
+        $trunk setNonDefaultRule NULL
+    }
+    trunk_beside_reserved 4 {
+        # A Metal5 segment of a routed trunk on the track above a reserved one
+        set trunk [trunk_with $block wire]
+        if {$trunk eq ""} { error "no routed trunk net" }
+        set y [expr {[reserved_centre $block 43] + round($track_pitch_y * [$block getDbUnitsPerMicron])}]
+        add_wire $block $trunk [list {layer Metal5} [list point 300000 $y] [list point 340000 $y]]
+    }
+    trunk_via_beside_reserved 4 {
+        # A Via4 landing of a routed trunk on the track below a reserved one
+        set trunk [trunk_with $block wire]
+        if {$trunk eq ""} { error "no routed trunk net" }
+        set y [expr {[reserved_centre $block 44] - round($track_pitch_y * [$block getDbUnitsPerMicron])}]
+        add_wire $block $trunk [list {layer Metal4} [list point 300240 $y] {via Via4_YX}]
+    }
+    trunk_track_4n -1 {
+        # A Metal5 segment of a routed trunk two tracks from a reserved one
+        # does not count
+        set trunk [trunk_with $block wire]
+        if {$trunk eq ""} { error "no routed trunk net" }
+        set y [expr {[reserved_centre $block 45] + 2 * round($track_pitch_y * [$block getDbUnitsPerMicron])}]
+        add_wire $block $trunk [list {layer Metal5} [list point 300000 $y] [list point 340000 $y]]
+    }
     reserved_pin 2 {
         set y [reserved_centre $block 42]
         set bpin [odb::dbBPin_create [$block findBTerm cfg_req]]
@@ -189,7 +226,12 @@ set failed 0
 set passed 0
 foreach {name raised damage} $cases {
     set block [load_block $source_odb]
-    eval $damage
+    if {[catch $damage message]} {
+        puts "selftest $name: FAIL, the damage could not be made: $message"
+        odb::dbDatabase_destroy [$block getDataBase]
+        incr failed
+        continue
+    }
     set damaged $scratch/$name.odb
     odb::write_db [$block getDataBase] $damaged
     odb::dbDatabase_destroy [$block getDataBase]

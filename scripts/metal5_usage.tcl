@@ -1,4 +1,4 @@
-# Metal5 tracks over the macro rows and streets by owner: straps, clock trunks, reserved tracks, signal wires
+# Metal5 tracks over the macro rows and streets by owner (straps, clock trunks, reserved tracks, signal wires), and the trunk rule on the trunk nets
 foreach {name value} {FLOW_DIR flow BUILD_DIR build/analysis DESIGN_TOP kdet THREADS 4} {
     if {![info exists ::env($name)]} { set ::env($name) $value }
 }
@@ -33,10 +33,27 @@ if {$metal5 eq "NULL"} {
 }
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
-# Damaged copy for the self test
-# A signal wire on the third reserved track above the bottom of the lowest
-# macro, over that macro. The copy is written and the session ends, and
-# the analysis then runs on the copy.
+# Damaged copies for the self test
+# METAL5_DAMAGE=rule takes the trunk rule from a clock net into buffers
+# only. Otherwise a signal wire goes on the third reserved track above the
+# bottom of the lowest macro, over that macro. The copy is written and the
+# session ends, and the analysis then runs on the copy.
+if {[info exists ::env(METAL5_DAMAGE_COPY)] && [info exists ::env(METAL5_DAMAGE)] && $::env(METAL5_DAMAGE) eq "rule"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            [[$iterm getInst] getMaster] getName
+        }]
+        if {![llength $loads] || [llength [lsearch -all -inline -not $loads sg13g2_buf_*]]} continue
+        $net setNonDefaultRule NULL
+        odb::write_db [ord::get_db] $::env(METAL5_DAMAGE_COPY)
+        puts "damaged copy $::env(METAL5_DAMAGE_COPY): rule taken from net [$net getName]"
+        exit 0
+    }
+    missing "clock net into buffers with a rule"
+    give_up
+}
 if {[info exists ::env(METAL5_DAMAGE_COPY)]} {
     set lowest {}
     foreach inst [$block getInsts] {
@@ -138,12 +155,33 @@ set trunks [dict create]
 dict for {name leaf} $clock_nets {
     if {!$leaf} { dict set trunks $name 1 }
 }
-set rule_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { incr rule_nets }
-}
-say "clock nets [dict size $clock_nets], trunk [dict size $trunks], nets with a non-default rule $rule_nets"
 if {[dict size $trunks] == 0} { missing "clock trunk nets" }
+
+# Trunk rule against the trunk nets
+# A trunk needs a rule of at least twice the minimum spacing on Metal4 and
+# Metal5. Other nets with a rule are counted too.
+proc double_spacing {rule} {
+    if {$rule eq "NULL"} { return 0 }
+    foreach name {Metal4 Metal5} {
+        set layer [$::tech findLayer $name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL" || [$layer_rule getSpacing] < 2 * [$layer getSpacing]} { return 0 }
+    }
+    return 1
+}
+set ruled 0
+set unruled {}
+set other_ruled 0
+foreach net [$block getNets] {
+    if {[dict exists $trunks [$net getName]]} {
+        if {[double_spacing [$net getNonDefaultRule]]} { incr ruled } else { lappend unruled [$net getName] }
+    } elseif {[$net getNonDefaultRule] ne "NULL"} {
+        incr other_ruled
+    }
+}
+say "clock nets [dict size $clock_nets], trunk [dict size $trunks], trunks with the double-spacing rule $ruled, other nets with a non-default rule $other_ruled"
+say "trunk nets without the double-spacing rule: [llength $unruled]"
+foreach name [lrange $unruled 0 $shown-1] { say "  $name" }
 
 # Metal5 tracks
 set grid NULL
@@ -506,8 +544,8 @@ puts $handle [join $lines \n]
 close $handle
 puts "report written to $report_path"
 
-if {[llength $missing] || [llength $offenders]} {
-    puts "metal5 usage: FAIL ([llength $offenders] shapes on reserved tracks, [llength $missing] missing)"
+if {[llength $missing] || [llength $offenders] || [llength $unruled]} {
+    puts "metal5 usage: FAIL ([llength $offenders] shapes on reserved tracks, [llength $unruled] trunk nets without the rule, [llength $missing] missing)"
     exit 1
 }
 puts "metal5 usage: PASS"
