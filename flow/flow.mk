@@ -37,7 +37,9 @@ run = $(1) > $(LOGS)/$(2).log 2>&1 || { tail -25 $(LOGS)/$(2).log; exit 1; }
 
 COMMON_TCL := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl
 ROUTE_TCL := $(COMMON_TCL) $(FLOW_DIR)/settings_route.tcl
-KEY_synth := $(call content,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/synth.tcl)-$(MUL_LANES)
+# Synthesis reads the top and the RTL files that design.json lists, and
+# nothing else of it, so a change of the bench's runs keeps the flow.
+KEY_synth := $(call content,$(RTL_FILES) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/synth.tcl)-$(shell echo $(DESIGN_TOP) $(RTL_FILES) | sha256sum | cut -c1-16)-$(MUL_LANES)
 KEY_floorplan := $(call content,$(COMMON_TCL) $(FLOW_DIR)/floorplan.tcl $(FLOW_SDC) constraints/kdet_func.sdc)-$(KEY_synth)
 KEY_scan := $(call content,$(COMMON_TCL) $(FLOW_DIR)/scan.tcl)-$(KEY_floorplan)
 KEY_pdn := $(call content,$(COMMON_TCL) $(FLOW_DIR)/pdn.tcl)-$(KEY_scan)
