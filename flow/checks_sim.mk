@@ -67,6 +67,7 @@ reset-paths-selftest:
 # The 4-lane cases, on the design built with MUL_LANES = 4. The sign-off
 # bench builds the delivered 2 lanes, and its mutants read the RTL with the
 # parameters resolved, so a bench that sets MUL_LANES runs here instead.
+PDK_ROOT ?= /opt/pdk
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_FOUR_TESTS ?= sustained_four,queue_comb_four
 BENCH_FOUR := $(SIM_DIR)/bench_four
