@@ -1,0 +1,140 @@
+Record read-out, line index, register reset and trunk rule (eleventh pass)
+==========================================================================
+
+Three faults of the RTL and one of the flow were mended after the tenth
+pass's sign-off (signoff-15), so the design needs a new layout. This record
+covers the mends, their tests, the function checks on the new RTL and the
+start of that layout. No layout of the new RTL has reached routing yet.
+
+RTL changes after the freeze
+----------------------------
+
+Record read-out (commit 0ef55e4). At the sustained closing rate of 27 records
+a line (2 lanes), a line of one-pixel runs of different roots keeps the
+single-port moment memories busy for hundreds of cycles. A closed record was
+read only in a cycle without a write-back or accumulator read, and one record
+was staged ahead of the classifier, so the lanes ran dry. The label table
+read the lowest closed label first, so under the backlog a record with a high
+label waited about 45,000 cycles. Now a waiting record read takes the port
+ahead of a reading queue head while fewer than six operations wait, the queue
+holds eight, and the label table reads closed records in batches.
+
+A first version of the moments change overflowed its queue on a seeded comb
+with unseeded dots between the teeth, a legal input that the unmended RTL
+passes: with a backlog, a tooth's write-back found its previous one four
+write-backs back, beyond forwarding, and waited while the port was free, so
+the backlog never drained (a region's area came out 527 instead of 537 with
+the queue assertion removed). The repaired version leaves the write-backs of
+new regions that touched no other label in their line out of hazard handling,
+since no later operation of the line can name them, and keeps four forwarded
+sums with a write-back waiting while four others that can be named are in
+stages 1 to 5. Unit synthesis (Yosys, slow library):
+
+================  ========  ======  ========
+Moments unit      Cells     Flops   Note
+================  ========  ======  ========
+before            16,283    3,474
+first version     17,028    4,059   overflows on combs
+repaired          16,636    4,079   committed
+================  ========  ======  ========
+
+Line index (commit 6be99ef). The index is counted at every sol but the first
+after reset, and the ended line's own index travels with ``line_done`` to the
+label table. Only the first line that ends while a gap runs waits for its
+gap.
+
+Register file (commit 99b223f). The access state is cleared from a
+registered copy of ``rst_n``, and an access is acknowledged two ``clk``
+cycles after it is made, only if ``rst_n`` was still high at the edge after
+it. ``make reset-paths`` fails on the RTL before the change (``accessing``,
+``dropped`` and the ``settings_busy`` sources in the two cones) and passes
+after it.
+
+Tests
+-----
+
+The new cases are joined to the existing twelve runs; the 4-lane ones run in
+``make bench-four``. Each was run on the RTL before its mend and after it:
+
+=======================  =====================================================  ===========
+Case                     Before the mend                                        After
+=======================  =====================================================  ===========
+sustained                45 late reports, label exhausted, 107 of 621 lost      pass
+sustained_four           21 late reports                                        pass
+line_index               closing lines 6 and 11 (height 3), 3 reports wrong     pass
+overrun_close            closing lines 4, 4, 5, 5 instead of 3                  pass
+queue_comb_dots          first version: queue assertion, area 527 for 537       pass
+queue_comb_stripes       first version: queue assertion, 22 errors              pass
+queue_comb_four          first version: queue assertion, area 559               pass
+writeback_comb           fourth sum or crowding rule removed: assertion         pass
+=======================  =====================================================  ===========
+
+function-1 is ``make function`` at commit 5a4a93d (``SIGNOFF_JOBS=4``)::
+
+    PASS  bench        16 of 16 items passed, 152 s
+    PASS  coverage     4 of 4 items passed, 163 s
+    PASS  mutants      2 of 2 items passed, 671 s
+            note: survivor 109 (control): rtl/kdet_registration.v:113: 'step_valid & rgb_inside & ~same_rgb' stuck at 1
+
+Lines and branches are covered to 100% (1,452 and 675), and 30 of 30 and 19
+of 20 mutants are caught. Survivor 109 is the mutant that ``make
+proof-mutant108`` proves equivalent, and that proof passes on this RTL. A
+first try ran the 4-lane cases as an extra sign-off bench; sign-off's mutants
+read the RTL with its parameters resolved and could not build it (``Parameter
+not found: 'MUL_LANES'``), so they moved to ``make bench-four``. Gate
+simulation and equivalence need the new netlists and have not run.
+
+Trunk rule
+----------
+
+The rule is now given to every trunk net before each stage routes, and the
+trunk stage's passes that route trunks alone add Metal5 bands of 0.62 um
+round the reserved tracks (commit 34496d0). Probes on copies of a flow run on
+the RTL before the mends (``make route`` in a clone at commit 893abf9, outside
+the record's runs):
+
+=========================  ==============  ================================  ============
+First pass on 7_groute     Router markers  Trunk Metal5 on 4n / 4n+1, 4n+3   New count
+=========================  ==============  ================================  ============
+rule kept, no bands        296             98.5 mm / 0                       0
+rule kept, bands           297             98.5 mm / 0                       0
+rule removed, no bands     265             30.6 mm / 67.8 mm                 5,703
+rule removed, bands        269             98.3 mm / 0.3 um                  3
+=========================  ==============  ================================  ============
+
+The router already keeps a trunk with the rule off tracks 4n+1 and 4n+3, so
+the 114.3 um of signoff-15 most likely came from trunks without the rule.
+``leaf_buffer_trunk_registers`` left 2 trunks without it on the clock stage's
+database and none with the new call (1,201 of 1,201). The markers are trunk
+against supply on Metal4, since the probe skipped the trunk cells' moves. The
+acceptance self test passed 11 of 11 damaged copies on that run's
+``8_route``. The trunk stage and the setup ECO have not run with these
+changes.
+
+Flow
+----
+
+The closure round now ends on its global routes (commit cd96539): the trunk
+stage takes every wire away and routes again, so the round's full reroute
+only fed a report. The synthesis key now follows the top and the RTL files of
+``design.json`` and not the bench's runs (commit f6ca788).
+
+Layout of the new RTL
+---------------------
+
+place-10 to groute-8 ran ``make route`` at 12 threads on the first version of
+the read-out change and were stopped in detailed routing when the repair came.
+place-11 onwards is ``make route`` at 12 threads on the committed RTL (the
+content of commit f6ca788 for every flow input), in a clone with its own build
+folder. Its key files were written again with the key of commit f6ca788 when
+the synthesis key changed; the stages' inputs were the same. The cells
+entering placement fill 54.83% of the frozen core against the check's 55%
+(53.04% before the mends). After placement the one failing path is the gap
+pass's ``pass_pair`` into ``equiv_a_write_data`` (-0.160 ns). After the clock
+stage two paths fail, ``u_classifier`` lane 0 into ``elongated`` (-0.255 ns)
+and the same ``pass_pair`` path (-0.22 ns). On place-10 the fourth
+forwarded sum's pick (``pick_eldest``) was the worst class at global routing
+(-0.17 ns).
+
+Not run: the layout past global routing, sign-off, gate simulation,
+equivalence, ``make acceptance`` and ``make clock-tree`` on a new database.
