@@ -4,7 +4,7 @@ Record read-out, line index, register reset and trunk rule (eleventh pass)
 Three faults of the RTL and one of the flow were mended after the tenth
 pass's sign-off (signoff-15), so the design needs a new layout. This record
 covers the mends, their tests, the function checks on the new RTL and the
-start of that layout. No layout of the new RTL has reached routing yet.
+start of that layout. No layout of the new RTL has reached detailed routing's end yet.
 
 RTL changes after the freeze
 ----------------------------
@@ -77,7 +77,10 @@ function-1 is ``make function`` at commit 5a4a93d (``SIGNOFF_JOBS=4``)::
             note: survivor 109 (control): rtl/kdet_registration.v:113: 'step_valid & rgb_inside & ~same_rgb' stuck at 1
 
 Lines and branches are covered to 100% (1,452 and 675), and 30 of 30 and 19
-of 20 mutants are caught. Survivor 109 is the mutant that ``make
+of 20 mutants are caught. gatesim-synth-1 is ``signoff run --only
+gatesim,equiv`` on place-11's synthesized netlist at commit ec4e754: all 12
+runs pass on it from three random starts and from all ones; the final
+netlist's runs and equivalence failed for want of a final database. Survivor 109 is the mutant that ``make
 proof-mutant108`` proves equivalent, and that proof passes on this RTL. A
 first try ran the 4-lane cases as an extra sign-off bench; sign-off's mutants
 read the RTL with its parameters resolved and could not build it (``Parameter
@@ -134,7 +137,10 @@ pass's ``pass_pair`` into ``equiv_a_write_data`` (-0.160 ns). After the clock
 stage two paths fail, ``u_classifier`` lane 0 into ``elongated`` (-0.255 ns)
 and the same ``pass_pair`` path (-0.22 ns). On place-10 the fourth
 forwarded sum's pick (``pick_eldest``) was the worst class at global routing
-(-0.17 ns).
+(-0.17 ns). groute-9 reached 0 overflow with no GRT-0273, and after its
+repair the worst class is the record read into the rebase products
+(``u_moment2`` read data into ``in_shift_su``, -0.418 ns), which the unmended
+RTL has as well.
 
 Not run: the layout past global routing, sign-off, gate simulation,
 equivalence, ``make acceptance`` and ``make clock-tree`` on a new database.

@@ -100,6 +100,7 @@ cts-9       cts       +0.018      0.000       +0.030     n/a        n/a    n/a  
 groute-8    groute    -0.171      -1.012      -0.015     0          n/a    n/a         -1.029 before repair, stopped
 place-11    place     -0.160      -0.160      -0.671     0.0989     n/a    1.578       three RTL mends, 54.83% entering
 cts-10      cts       -0.255      -0.473      +0.030     n/a        n/a    n/a         rule on 1,673 trunk nets
+groute-9    groute    -0.418      -3.933      -0.001     0          n/a    n/a         repaired, -1.061 before repair
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -218,12 +219,13 @@ signoff-16 the release run on the same database and commit, started
 beside it with ``-j 6`` and its own output folder (SIGNOFF PASS, 30
 checks, 3,028 s).
 
-place-10 to cts-10 are the eleventh pass (``2026-12-27-read-out.rst``), on
+place-10 to groute-9 are the eleventh pass (``2026-12-27-read-out.rst``), on
 the RTL with the record read-out, line index and register file mends, in
 clones with their own build folders at 12 threads. place-10 to groute-8 ran
 the first version of the read-out change and were stopped in detailed
 routing when it was repaired; place-11 onwards is ``make route`` on the
-flow inputs of commit f6ca788. groute-8 read -1.029 ns before its repair.
+flow inputs of commit f6ca788. groute-8 and groute-9 read -1.029 and
+-1.061 ns before their repair.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
