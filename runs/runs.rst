@@ -251,3 +251,10 @@ exactly (place-5 figures, 87 rebuffer chains removed) and then passed
 ``make ci`` with an empty ``HOME``, its placement already built: model
 checks, bench 16 of 16, coverage, mutants, the floorplan check (162 passed)
 and its self test (4 of 4), and ``signoff run --early``.
+
+A clean clone at commit e28ddec ran ``.ci/run`` with an empty ``HOME`` beside
+the eleventh pass's layout run, in about an hour, and passed: model checks
+(18 cases), bench 16 of 16, coverage, mutants, ``make bench-four``, ``make
+reset-paths`` and its self test, the placement, which repeated place-11
+exactly (-0.160 ns), the floorplan check (165 passed) and its self test (4 of
+4), and ``signoff run --early``.
