@@ -142,5 +142,35 @@ repair the worst class is the record read into the rebase products
 (``u_moment2`` read data into ``in_shift_su``, -0.418 ns), which the unmended
 RTL has as well.
 
-Not run: the layout past global routing, sign-off, gate simulation,
-equivalence, ``make acceptance`` and ``make clock-tree`` on a new database.
+Detailed routing and repair round
+---------------------------------
+
+route-6 is ``make final`` at 12 threads continued in the same build folder
+from groute-9, with every stage key equal to that of the flow inputs of
+commit 2ca4318. Detailed routing ended with 0 router markers after 9
+iterations in 1 h 44 min (6,664,541 um of wire, 100 antenna nets). The
+repair round's reading of its extraction (``9_eco``, flow SDC, slow
+corner) is -1.417 ns, -132.381 ns total, hold -0.008 ns, with 659
+electrical violators. The worst paths are all in the label table and are
+weak cells driving long wires::
+
+    pass_pair[0]      -> equiv_a_write_data[4]   -1.417  (a22oi_1 into 0.136 pF, 1.44 ns)
+    batch_empty       -> batch[144]              -1.186
+    batch_empty       -> batch[16]               -1.183
+    pass_pair[3]      -> equiv_a_write_data[0]   -1.040
+    scan_label[4]     -> close_truncated         -1.013
+    seeded[43]        -> scan_label[0]           -0.992
+    u_equiv.a_read_data[1] -> translate_root[2]  -0.946
+
+The round's sizing on the extraction left -0.829 ns, -1.157 ns total and
+hold +0.030 ns (608 cells new, resized or moved); its full reroute ended
+with 0 router markers and 59 antenna nets, and its antenna passes took
+them to 6, then 2, and a third pass had begun when the working session
+ended; the round's database ``9_final`` was not written, and its timing
+after the reroute was not read. The closure round, the trunk stage, the
+setup ECO, sign-off, gate simulation of the final netlist, equivalence,
+``make acceptance`` (with its count of trunk nets with the rule) and
+``make clock-tree`` have not run on the new RTL. The stages up to
+``8_route`` are kept in the build folder and the next run starts at the
+repair round.
+

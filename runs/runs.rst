@@ -101,6 +101,7 @@ groute-8    groute    -0.171      -1.012      -0.015     0          n/a    n/a  
 place-11    place     -0.160      -0.160      -0.671     0.0989     n/a    1.578       three RTL mends, 54.83% entering
 cts-10      cts       -0.255      -0.473      +0.030     n/a        n/a    n/a         rule on 1,673 trunk nets
 groute-9    groute    -0.418      -3.933      -0.001     0          n/a    n/a         repaired, -1.061 before repair
+route-6     route     -1.417      -132.381    -0.008     0          0      n/a         9 iterations, flow extraction
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -225,7 +226,11 @@ clones with their own build folders at 12 threads. place-10 to groute-8 ran
 the first version of the read-out change and were stopped in detailed
 routing when it was repaired; place-11 onwards is ``make route`` on the
 flow inputs of commit f6ca788. groute-8 and groute-9 read -1.029 and
--1.061 ns before their repair.
+-1.061 ns before their repair. route-6 is ``make final`` continued from
+groute-9 in the same build folder (stage keys of commit 2ca4318), read by
+the repair round on its own extraction; the repair round's sizing left
+-0.829 ns there, and the round was still in its antenna passes when the
+working session ended.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
