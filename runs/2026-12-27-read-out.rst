@@ -165,12 +165,16 @@ weak cells driving long wires::
 The round's sizing on the extraction left -0.829 ns, -1.157 ns total and
 hold +0.030 ns (608 cells new, resized or moved); its full reroute ended
 with 0 router markers and 59 antenna nets, and its antenna passes took
-them to 6, then 2, and a third pass had begun when the working session
-ended; the round's database ``9_final`` was not written, and its timing
-after the reroute was not read. The closure round, the trunk stage, the
-setup ECO, sign-off, gate simulation of the final netlist, equivalence,
-``make acceptance`` (with its count of trunk nets with the rule) and
-``make clock-tree`` have not run on the new RTL. The stages up to
-``8_route`` are kept in the build folder and the next run starts at the
-repair round.
+them to 6, 2 and 0. On its own extraction of ``9_final`` (eco-8) the round
+reads -1.038 ns, -52.170 ns total, hold +0.018 ns, 660 electrical violators
+and 0 antenna nets. One path is far from the others: the gap pass's
+``pass_pair[0]`` into ``equiv_a_write_data[4]`` at -1.038 ns; the next are
+``u_labeler.dec_loser[3]`` into the label table's ``seeded`` bits at
+-0.496 ns and less. The closure round, which repairs on that extraction
+with long-wire buffers, had just begun when the working session ended. It,
+the trunk stage, the setup ECO, sign-off, gate simulation of the final
+netlist, equivalence, ``make acceptance`` (with its count of trunk nets
+with the rule) and ``make clock-tree`` have not run on the new RTL. The
+stages up to ``9_final`` are kept in the build folder and the next run
+starts at the closure round.
 

@@ -102,6 +102,7 @@ place-11    place     -0.160      -0.160      -0.671     0.0989     n/a    1.578
 cts-10      cts       -0.255      -0.473      +0.030     n/a        n/a    n/a         rule on 1,673 trunk nets
 groute-9    groute    -0.418      -3.933      -0.001     0          n/a    n/a         repaired, -1.061 before repair
 route-6     route     -1.417      -132.381    -0.008     0          0      n/a         9 iterations, flow extraction
+eco-8       final     -1.038      -52.170     +0.018     0          0      n/a         repair round, three antenna passes
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -229,8 +230,9 @@ flow inputs of commit f6ca788. groute-8 and groute-9 read -1.029 and
 -1.061 ns before their repair. route-6 is ``make final`` continued from
 groute-9 in the same build folder (stage keys of commit 2ca4318), read by
 the repair round on its own extraction; the repair round's sizing left
--0.829 ns there, and the round was still in its antenna passes when the
-working session ended.
+-0.829 ns there, and eco-8 is the round's database ``9_final`` after its
+full reroute and antenna passes (0 antenna nets). The closure round was
+stopped at its start by the end of the working session.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
