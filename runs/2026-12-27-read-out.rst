@@ -170,7 +170,11 @@ reads -1.038 ns, -52.170 ns total, hold +0.018 ns, 660 electrical violators
 and 0 antenna nets. One path is far from the others: the gap pass's
 ``pass_pair[0]`` into ``equiv_a_write_data[4]`` at -1.038 ns; the next are
 ``u_labeler.dec_loser[3]`` into the label table's ``seeded`` bits at
--0.496 ns and less. The closure round, which repairs on that extraction
+-0.496 ns and less. The excerpt ``runs/eco8-excerpt.txt`` holds the round's log lines, worst
+paths and first electrical violators (the worst slew 1.82 ns against
+1.20 ns, in the label table), and ``runs/route6-eco8.png`` is the routed
+database ``9_final`` (Metal4, Metal5 and TopMetal1 over the placement
+blockages). The closure round, which repairs on that extraction
 with long-wire buffers, had just begun when the working session ended. It,
 the trunk stage, the setup ECO, sign-off, gate simulation of the final
 netlist, equivalence, ``make acceptance`` (with its count of trunk nets
