@@ -80,6 +80,101 @@ dict for {name pins} [cell_connections] {
 puts "setup ECO: [llength $changed] cells new, resized, moved or reconnected ($reconnected reconnected)"
 report_stage_timing eco_sized
 
+# Detoured nets
+# On the new RTL's trunk stage (its global routing ran 43 minutes and gave up
+# the rule of three trunks on the way) the long-wire buffer after
+# u_label_table._25878_ drove net _15501_ over 5.5 mm of wire (1,730 um of
+# Metal2, 2,991 um of Metal3, 785 um of Metal4, spanning the die from
+# x = 9.6 to 1,902 um) to a register 800 um away: 0.975 pF and 1.343 ns of
+# wire delay, the only path still missing after the sizing above
+# (-0.562 ns). Sizing cannot mend a route. A net on a path under the
+# sizing margin whose routed length is over detour_ratio times its
+# half-perimeter plus detour_extra is replaced by a new net on the same
+# pins, which the incremental global routing routes afresh. Destroying only
+# the wire keeps the old guides, and reconnecting the driver's pin to the
+# same net does not mark it either: in a probe on this database the
+# incremental global routing rerouted 0 nets that way, and 1 net, with
+# guides from x = 1,087 to 1,908 um and y = 907 to 943 um, with the new net.
+set detour_ratio 2.0
+set detour_extra 100.0
+
+# Routed length of a net's wire in um, from its points
+proc routed_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0.0 }
+    set length 0
+    set last ""
+    foreach operation [wire_operations $wire] {
+        switch -- [lindex $operation 0] {
+            path - junction { set last "" }
+            point {
+                lassign [lindex $operation 2] x y
+                if {$last ne ""} {
+                    lassign $last lx ly
+                    incr length [expr {abs($x - $lx) + abs($y - $ly)}]
+                }
+                set last [list $x $y]
+            }
+        }
+    }
+    return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc detoured_nets {slack_bound ratio extra trunk_names} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $slack_bound] {
+        foreach point [get_property $path points] {
+            set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $trunk_names [$net getName]] || [llength [$net getBTerms]]} continue
+            dict set nets [$net getName] [list $net $iterm]
+        }
+    }
+    set found {}
+    dict for {name entry} $nets {
+        lassign $entry net driver
+        set routed [routed_length $net]
+        set span [half_perimeter $net]
+        if {$routed > $ratio * $span + $extra} {
+            puts [format "detoured net %s: %.1f um routed, half-perimeter %.1f um" $name $routed $span]
+            lappend found $entry
+        }
+    }
+    return $found
+}
+
+set trunk_names [dict create]
+foreach net [trunk_nets {clk reg_clk}] { dict set trunk_names [$net getName] 1 }
+set detoured [detoured_nets $eco_setup_margin $detour_ratio $detour_extra $trunk_names]
+foreach entry $detoured {
+    lassign $entry net driver
+    set name [$net getName]
+    set iterms [$net getITerms]
+    set direct [odb::dbNet_create $block ${name}_direct]
+    if {$direct eq "NULL"} { error "setup ECO: net ${name}_direct could not be made" }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $direct
+    }
+    odb::dbNet_destroy $net
+}
+puts "setup ECO: [llength $detoured] detoured nets to route again"
+
 # Nets to route again: those of the changed cells and their neighbours
 proc eco_nets {changed distance} {
     set block [ord::get_db_block]
