@@ -174,11 +174,37 @@ and 0 antenna nets. One path is far from the others: the gap pass's
 paths and first electrical violators (the worst slew 1.82 ns against
 1.20 ns, in the label table), and ``runs/route6-eco8.png`` is the routed
 database ``9_final`` (Metal4, Metal5 and TopMetal1 over the placement
-blockages). The closure round, which repairs on that extraction
-with long-wire buffers, had just begun when the working session ended. It,
-the trunk stage, the setup ECO, sign-off, gate simulation of the final
-netlist, equivalence, ``make acceptance`` (with its count of trunk nets
-with the rule) and ``make clock-tree`` have not run on the new RTL. The
-stages up to ``9_final`` are kept in the build folder and the next run
-starts at the closure round.
+blockages). The stages up to ``9_final`` were kept in the build folder, and ``make
+final`` continued from them at 12 threads, every stage key again equal to
+that of the flow inputs of commit 2ca4318.
+
+Closure round and trunk stage
+-----------------------------
+
+closure-5 is the closure round on eco-8's database. Its first part
+(``10_prepare``) removed four clock buffers without loads and tried
+stronger buffers above the latest clock sink: the latest ``clk`` sink went
+from 3.099 ns to 3.011 ns after three kept steps, earliest 2.171 ns, at
+the flow's extraction, against a target of 2.64 ns that it could not reach.
+Its second part (``10_closure``) read -1.038 ns on the extraction with the
+0.5 ns port hold margin (hold -0.458 ns), sized to -0.945 ns, put 143
+long-wire buffers beside logic gates that drove long wires (130 of them in
+the label table, 40 of them ``buf_8`` for loads 250 um or more away) and
+repaired hold (172 endpoints, 3 buffers). On its global routes, without the
+port margin, it reads +0.663 ns setup, 0.000 ns total and -0.327 ns hold
+(577 cells new, resized or moved).
+
+trunk-7 is the trunk stage on that database. Its global routing did not
+converge as it had on the old RTL (20 extra iterations in 5 min 22 s): it
+ran 50 extra iterations three times, each time giving up the rule's cost
+for one trunk net (GRT-0273 on ``clknet_0_clk_regs``,
+``clknet_7_30_0_clk_regs`` and ``clknet_4_3_0_clk_regs``; the nets keep the
+rule in the database, and the detailed router applies it), and ended with 0
+overflow after 43 min 26 s. The trunks' first pass ended with 0 markers
+(318 s); one trunk, ``clknet_4_15_0_clk``, was over the antenna ratio, took
+a diode and was routed again (0 markers, 282 s). The pass of every other
+net around the fixed trunks took 18 iterations and 5,974 s to 0 markers
+(61,428, 24,689, 20,220, 1,617, 171, ... 6, 0), with 6,739,119 um of wire.
+Its antenna passes took 130 antenna nets to 2 and then 0, without a trunk
+to route again.
 

@@ -103,6 +103,8 @@ cts-10      cts       -0.255      -0.473      +0.030     n/a        n/a    n/a  
 groute-9    groute    -0.418      -3.933      -0.001     0          n/a    n/a         repaired, -1.061 before repair
 route-6     route     -1.417      -132.381    -0.008     0          0      n/a         9 iterations, flow extraction
 eco-8       final     -1.038      -52.170     +0.018     0          0      n/a         repair round, three antenna passes
+closure-5   groute    +0.663      0.000       -0.327     n/a        n/a    n/a         143 long-wire buffers, global routes
+trunk-7     final     -0.938      -37.065     -0.003     0          0      n/a         trunk stage, 3 GRT-0273, 0 markers
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
