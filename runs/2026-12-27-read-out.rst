@@ -208,3 +208,38 @@ net around the fixed trunks took 18 iterations and 5,974 s to 0 markers
 Its antenna passes took 130 antenna nets to 2 and then 0, without a trunk
 to route again.
 
+Setup ECO and final database
+----------------------------
+
+eco-9 is the setup ECO stage on trunk-7's database. On the trunk stage's
+extraction the design read -0.938 ns, -37.065 ns total and hold
+-0.003 ns. Sizing (109 cells new, resized, moved or reconnected) left
+one path at -0.562 ns, into ``u_label_table.free_label[4]``: the
+long-wire buffer ``longwire23134`` (``buf_8``), placed beside its driver
+``u_label_table._25878_``, drove net ``_15501_`` to a register 800 um
+away over 5,505 um of wire (1,730 um of Metal2, 2,991 um of Metal3,
+785 um of Metal4, across the die from x = 9.6 to 1,902 um), 0.975 pF and
+1.343 ns of wire delay with a slew of 2.54 ns at the register. Sizing
+cannot mend a route, and in a probe on the same database neither
+destroying the net's wire nor connecting its driver's pin again gave it
+new global routes (the incremental global routing rerouted 0 nets), while
+a new net on the same pins got guides along the direct span (x = 1,087 to
+1,908 um, y = 907 to 943 um, mostly Metal5). The stage therefore now
+replaces each net on a path under its sizing margin whose routed length
+is over twice its half-perimeter plus 100 um by a new net on the same
+pins (commit fac49ad). On eco-9 that was this one net. The stage's
+routing of 2,390 nets took 2,238 s to 0 markers, and its antenna pass took
+3 antenna nets to 0 without changing a trunk.
+
+On the final database's own extraction (``12_final``, flow SDC, slow
+corner) the design reads -0.134 ns, -0.349 ns total, hold +0.029 ns, 642
+electrical violators against the flow's 1.20 ns transition limit and 0
+antenna nets. Seven endpoints miss, all from ``u_labeler.prev_write_label[0]``
+into the label table's flags of labels 94, 222 and 134. On the worst
+path an ``inv_1`` (``u_label_table._5348_``) drives 0.372 pF with 1.778 ns
+and a ``buf_1`` (``fanout14300``) 0.176 pF with 1.256 ns: weak cells on
+long wires of nets that the stage routed again around the changed cells,
+whose new wires its sizing could not see. ``runs/eco9-excerpt.txt``
+holds the stage's log lines, the worst path before and the misses after,
+and ``runs/final-eco9.png`` is ``12_final`` (Metal4, Metal5 and TopMetal1
+over the placement blockages).

@@ -105,6 +105,7 @@ route-6     route     -1.417      -132.381    -0.008     0          0      n/a  
 eco-8       final     -1.038      -52.170     +0.018     0          0      n/a         repair round, three antenna passes
 closure-5   groute    +0.663      0.000       -0.327     n/a        n/a    n/a         143 long-wire buffers, global routes
 trunk-7     final     -0.938      -37.065     -0.003     0          0      n/a         trunk stage, 3 GRT-0273, 0 markers
+eco-9       final     -0.134      -0.349      +0.029     0          0      n/a         setup ECO, 1 detoured net replaced
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -233,8 +234,11 @@ flow inputs of commit f6ca788. groute-8 and groute-9 read -1.029 and
 groute-9 in the same build folder (stage keys of commit 2ca4318), read by
 the repair round on its own extraction; the repair round's sizing left
 -0.829 ns there, and eco-8 is the round's database ``9_final`` after its
-full reroute and antenna passes (0 antenna nets). The closure round was
-stopped at its start by the end of the working session.
+full reroute and antenna passes (0 antenna nets). closure-5, trunk-7 and
+eco-9 are ``make final`` continued from eco-8 in the same build folder,
+eco-9 at the flow inputs of commit fac49ad; closure-5 is read on its global
+routes, trunk-7 on the trunk stage's extraction as the setup ECO reads it,
+and eco-9 on the extraction of ``12_final``.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
