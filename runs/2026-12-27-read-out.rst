@@ -243,3 +243,48 @@ whose new wires its sizing could not see. ``runs/eco9-excerpt.txt``
 holds the stage's log lines, the worst path before and the misses after,
 and ``runs/final-eco9.png`` is ``12_final`` (Metal4, Metal5 and TopMetal1
 over the placement blockages).
+
+Sign-off of the new RTL's final database
+----------------------------------------
+
+signoff-17 is ``signoff run signoff/kdet.toml --record --out
+build/signoff/kdet -j 9`` on eco-9's ``12_final`` (signoff 1.6d), with
+``make own-checks`` beside it; both are the two halves of ``make
+signoff``, started by hand so that they ran side by side. It ends
+SIGNOFF FAIL: 26 checks pass, and rtl, slack and electrical fail.
+
+- Setup WNS, func mode: slow -0.134 ns (7 of 27,387 endpoints, -0.349 ns
+  in all, as the flow read it), typical +1.784, fast +2.521 ns. Shift mode:
+  +5.706, +6.802 and +7.402 ns.
+- Hold WNS: +0.126 ns slow, +0.069 typical, +0.029 fast in both modes.
+- Electrical: 5 of 19 items pass. Slew 3.364 ns against 2.507 ns at
+  ``u_cfg_port.hold_wdata[20]`` (slow and typical), capacitance over
+  300 fF on three pins (``u_label_table._5348_/Y`` 371.9 fF), and fanout 16
+  against 8 on the root buffers of two cloned clock gates in
+  ``u_registration``.
+- rtl: the final netlist does not match the RTL: 2 outputs unmatched
+  (``map_sol``, ``map_valid``), 405 registers whose next state differs
+  (``u_moments.sum_record`` and ``acc_record`` and the read-out queue's
+  registers), 950 RTL registers without a partner (the label table's
+  ``touched``, ``seeded`` and ``in_use`` flags among them). In the same
+  run equiv against the synthesized netlist passes 6 of 6 and gatesim
+  passes 24 of 24 on the final netlist. The cause has not been found.
+- Passing: lock, design, size (93,469 cells in the synthesized netlist),
+  bench 16 of 16, coverage 100% of lines and branches, mutants 100% and
+  95%, gatesim, equiv, structure, crossings, placement, macros, grid,
+  routing (6,712,275 um of wire, 0 router violations), antenna, power
+  90.9 mW, IR drop 0.222% (2.67 mV on VDD), DRC 0 markers, LVS, corners,
+  parasitics, clocks (clock pin slew 58.8 ps at typical), sdc, constrained,
+  exceptions, goals.
+
+``make own-checks`` passes every check but ``make clock-tree``: clk
+insertion delay 3.073 ns max, 2.452 mean, 2.156 min, skew 0.918 ns against
+2.7 ns (latest register ``u_labeler.dec_tone[1]``); reg_clk 1.077 ns max.
+``make acceptance`` passes: 1,670 trunk nets, all 1,670 with the
+double-spacing rule, 0 clock trunk segments off Metal4 and Metal5, 0 trunk
+shapes on Metal5 closer than 0.42 um to a wire on a reserved track, 0
+padding violations and 0 shapes on reserved tracks. The view check passes
+at slow and fast (least slack over the spread 0.091 ns), and the scan
+chains (8 chains, 13,410 of 13,410 flops), test-mode, reset-path, scan
+flush, capture, X-propagation, Metal5 usage and padding density checks
+and their self tests pass.

@@ -106,6 +106,7 @@ eco-8       final     -1.038      -52.170     +0.018     0          0      n/a  
 closure-5   groute    +0.663      0.000       -0.327     n/a        n/a    n/a         143 long-wire buffers, global routes
 trunk-7     final     -0.938      -37.065     -0.003     0          0      n/a         trunk stage, 3 GRT-0273, 0 markers
 eco-9       final     -0.134      -0.349      +0.029     0          0      n/a         setup ECO, 1 detoured net replaced
+signoff-17  final     -0.134      -0.349      +0.029     0          0      1.731       sign-off of eco-9, FAIL
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
