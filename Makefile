@@ -15,7 +15,7 @@ SIGNOFF_JOBS ?= 12
 # make signoff records its figures; the release run adds --release
 SIGNOFF_FLAGS ?= --record
 CASES := workload merges shift limits core_reset closing overloads random_a random_b backpressure \
-	sustained line_index overrun_close writeback_comb queue_comb_dots queue_comb_stripes
+	sustained line_index overrun_close writeback_comb queue_comb_dots queue_comb_stripes lead_wrap square_limbs
 
 .PHONY: all ci model-check function early signoff clock-tree clock-tree-selftest
 all: place

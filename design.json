@@ -60,13 +60,13 @@
   "plusargs": [
    "+test=workload",
    "+test=merges,writeback_comb",
-   "+test=shift,queue_comb_dots",
+   "+test=shift,queue_comb_dots,lead_wrap",
    "+test=limits",
    "+test=core_reset,queue_comb_stripes",
    "+test=closing,sustained",
    "+test=overloads,line_index,overrun_close",
    "+test=random_a",
-   "+test=random_b",
+   "+test=random_b,square_limbs",
    "+test=backpressure",
    "+test=registers",
    "+test=resets"

@@ -239,18 +239,46 @@ def check(condition, message):
         raise SystemExit('case check failed: ' + message)
 
 
-def elongation_margins(record, elong):
-    """The elongation test's margin and the classifier's cross term of the two lower limbs of 16*|D2|."""
+def central_moments(record):
     area = record[kdet_model.AREA]
     su = record[kdet_model.SUM_U]
     sv = record[kdet_model.SUM_V]
     mxx = 4 * area * record[kdet_model.SUM_UU] - su * su
     myy = area * record[kdet_model.SUM_VV] - sv * sv
     mxy = area * record[kdet_model.SUM_UV] - su * sv
+    return mxx, myy, mxy
+
+
+def elongation_margins(record, elong):
+    """The elongation test's margin and the classifier's cross term of the two lower limbs of 16*|D2|."""
+    mxx, myy, mxy = central_moments(record)
     d2 = mxx - myy
     margin = 256 * (d2 * d2 + 4 * mxy * mxy) - elong * (mxx + myy) ** 2
     square = 16 * abs(d2)
     return margin, 2 * (square & 0xFFFF) * ((square >> 16) & 0xFFFF) << 16
+
+
+def square_operands(record):
+    """The classifier's three square operands: |T2|, 16*|D2| and 32*|Mxy|."""
+    mxx, myy, mxy = central_moments(record)
+    return {'T2': abs(mxx + myy), 'D2': 16 * abs(mxx - myy), 'Mxy': 32 * abs(mxy)}
+
+
+def limb_square(value, bit_lost=False):
+    """A square from the six limb products of the lane schedule, optionally with operand A's bit 31 read as 0."""
+    low = value & 0xFFFF
+    middle = (value >> 16) & 0xFFFF
+    high = value >> 32
+    middle_a = middle & 0x7FFF if bit_lost else middle
+    return (low * low + (2 * low * middle << 16) + ((middle_a * middle + 2 * low * high) << 32)
+            + (2 * middle_a * high << 48) + (high * high << 64))
+
+
+def limb_elongated(record, elong, lost=()):
+    """The elongation flag from limb products, with bit 31 lost in the squares named in lost."""
+    operands = square_operands(record)
+    squares = {name: limb_square(value, name in lost) for name, value in operands.items()}
+    return squares['D2'] + squares['Mxy'] > elong * squares['T2']
 
 
 # Cases
@@ -1262,6 +1290,138 @@ def case_queue_comb_stripes(lanes):
     return case_queue_comb(lanes, 'ssdd', 3, 1516)
 
 
+def early_sols(stim, sol_bit):
+    """Short lines whose next secondary sol comes before their last profile sample, and those where it comes with it."""
+    behind, along = 0, 0
+    for index in range(len(stim.sols) - 1):
+        start, last = stim.sols[index], stim.lasts[index]
+        words = stim.words[start:last + 1]
+        if sum(1 for word in words if word & kdet_model.PRF_VALID) == kdet_model.PIXELS:
+            continue
+        cycles = [start + offset for offset, word in enumerate(words) if offset and word & sol_bit]
+        behind += any(cycle < last for cycle in cycles)
+        along += last in cycles
+    return behind, along
+
+
+def case_lead_wrap(lanes):
+    rng = random.Random(1616)
+    settings = [
+        (kdet_model.REG_WEIGHTS, (4 << 16) | (32 << 8) | 16),
+        (kdet_model.REG_THRESHOLDS, (0xFFF << 16) | 0xFFF),
+        (kdet_model.REG_REFERENCE, (0x60 << 8) | 0x40),
+    ]
+
+    def random_samples(length):
+        profile = [rng.getrandbits(16) for _ in range(length)]
+        rgb = [rng.getrandbits(24) for _ in range(length)]
+        trc = [rng.getrandbits(16) for _ in range(length)]
+        return profile, rgb, trc
+
+    stim = Stimulus()
+    sol = begin(stim, settings)
+    for _ in range(3):
+        last = stim.line(sol, *random_samples(kdet_model.PIXELS), rgb_lead=8, trc_lead=8)
+        sol += PERIOD
+
+    # Groups of short lines: RGB lead, tracheid lead, idle cycles between lines, line count and lengths.
+    # A secondary sol is queued behind the last sample of a line when the idle cycles are at most the lead less two.
+    segments = [
+        (3, 2, 0, 8, (16, 40)),
+        (8, 0, 6, 6, (16, 40)),
+        (0, 8, 6, 6, (16, 40)),
+        (2, 5, 0, 6, (16, 24)),
+        (5, 3, 1, 6, (24, 40)),
+        (1, 2, 0, 6, (16, 40)),
+        (6, 4, 3, 6, (16, 40)),
+        (4, 6, 2, 4, (511, 511)),
+    ]
+    for rgb_lead, trc_lead, idle, count, (shortest, longest) in segments:
+        sol = max(sol, last + 301)
+        for _ in range(count):
+            last = stim.line(sol, *random_samples(rng.randint(shortest, longest)), rgb_lead=rgb_lead,
+                             trc_lead=trc_lead)
+            sol = last + idle + 1
+
+    # Full lines show the secondary lines of the last group
+    sol = last + 301
+    for _ in range(3):
+        last = stim.line(sol, *random_samples(kdet_model.PIXELS), rgb_lead=0, trc_lead=0)
+        sol += PERIOD
+    stim.idle(400)
+
+    model = run_model(stim, lanes)
+    events = ('rgb_skew', 'trc_skew', 'rgb_protocol', 'trc_protocol', 'prf_protocol', 'rgb_overflow', 'trc_overflow')
+    seen = {event: model.stats[event] for event in events if model.stats[event]}
+    check(not seen, 'stream events %s' % seen)
+    rgb_behind, rgb_along = early_sols(stim, kdet_model.RGB_SOL)
+    trc_behind, trc_along = early_sols(stim, kdet_model.TRC_SOL)
+    check(rgb_behind >= 25 and trc_behind >= 25, 'secondary sols queued behind a last sample: RGB %d, tracheid %d'
+          % (rgb_behind, trc_behind))
+    check(rgb_along and trc_along, 'no secondary sol with the last profile sample')
+    notes = {
+        'lines': len(stim.sols),
+        'rgb_behind': rgb_behind,
+        'trc_behind': trc_behind,
+    }
+    return stim, model, notes
+
+
+def case_square_limbs(lanes):
+    rng = random.Random(1717)
+    lines = 100
+    canvas = Canvas(lines)
+
+    # Pairs close in one gap each, so lane 0 takes one blob of a pair and lane 1 the other:
+    # (square, first line, last line, left column, width, shear)
+    blobs = [
+        ('Mxy', 2, 61, 0, 48, 0.6),
+        ('Mxy', 2, 61, 94, 48, -0.6),
+        ('T2', 2, 97, 190, 60, 0.0),
+        ('T2', 38, 97, 260, 96, 0.0),
+        ('D2', 10, 85, 366, 38, 0.0),
+        ('D2', 48, 85, 414, 76, 0.0),
+    ]
+    for _, top, bottom, left, width, shear in blobs:
+        for y in range(top, bottom + 1):
+            offset = shear * (y - top) if shear >= 0 else -shear * (bottom - y)
+            canvas.hrun(y, left + int(round(offset)), left + int(round(offset)) + width - 1, BLACK)
+
+    stim = Stimulus()
+    sol = begin(stim, PAINT_SETTINGS)
+    streams = PaintedStreams(canvas, rng)
+    for k in range(lines):
+        profile, rgb, trc = streams.period(k)
+        stim.line(sol, profile, rgb, trc)
+        sol += PERIOD
+    stim.idle(400)
+
+    # Each blob's own square has bit 31 set with the high limb zero, and losing that bit flips its elongation flag
+    model = run_model(stim, lanes)
+    elong = kdet_model.Settings(kdet_model.SETTING_RESET).elong
+    found = collections.defaultdict(list)
+    for report in model.reports:
+        left = report.word >> 16 & 0xFF
+        blob = next((blob for blob in blobs if blob[3] // 2 == left), None)
+        check(blob is not None and report.line == blob[2] + 1,
+              'report of line %d at column %d' % (report.line, 2 * left))
+        name = blob[0]
+        operand = square_operands(report.record)[name]
+        flag = bool(report.word >> 61 & 1)
+        check(operand >> 31 == 1, '%s operand %X of the blob at column %d' % (name, operand, blob[3]))
+        check(flag == limb_elongated(report.record, elong), 'limb products disagree with the model')
+        check(limb_elongated(report.record, elong, (name,)) != flag, 'no flip of the %s blob at column %d'
+              % (name, blob[3]))
+        check(limb_elongated(report.record, elong, ('T2', 'D2', 'Mxy')) != flag, 'no flip with every square')
+        check(report.word >> 62 == (1 if flag else 2), 'class %d of the %s blob' % (report.word >> 62, name))
+        found[name].append(operand)
+    check(sorted((name, len(values)) for name, values in found.items()) == [('D2', 2), ('Mxy', 2), ('T2', 2)],
+          'reports %s' % dict(found))
+    notes = {name: ' and '.join('0x%X' % value for value in sorted(set(values))) for name, values in found.items()}
+    notes['lines'] = lines
+    return stim, model, notes
+
+
 def describe(name, notes):
     text = {
         'workload': 'Every line starts 780 cycles after the one before, with 512 profile samples in a row, RGB 8 '
@@ -1342,6 +1502,22 @@ def describe(name, notes):
                           'second (pitch 8, from column {second_left}) lie three seeded stripes, so it follows three '
                           'others and takes the oldest forwarded sum. {rate} isolated seeds a line from column '
                           '{first_seed} close at the sustained rate.',
+        'lead_wrap': 'Short lines of 16 to 40 samples, and four of 511, with random channel data, score = (16D + 32T + '
+                     '4P) >> 4 and thresholds that no pixel reaches, so a channel read as zero shows in the map. In '
+                     'groups of lines with RGB and tracheid ahead by (3, 2), (8, 0), (0, 8), (2, 5), (5, 3), (1, 2), '
+                     '(6, 4) and (4, 6) samples and 0 to 6 idle cycles between lines, the sol of the next secondary '
+                     'line is already queued behind the last sample of a line {rgb_behind} times in the RGB stream '
+                     'and {trc_behind} times in the tracheid stream, and the queue must still serve it as column 0. '
+                     'The RGB sol comes in the cycle of the last profile sample in the group at (1, 2), and the '
+                     'tracheid sol in the group at (6, 4). Lines 0 to 2 and the last three lines are full.',
+        'square_limbs': 'Six black filled blobs, each with one square operand of the classifier between 2^31 and '
+                        '2^32, so that bit 31 lies in the middle limb and the high limb is zero. Two parallelograms '
+                        'of 48 columns by 60 lines, sheared by +0.6 and -0.6 columns a line (32|Mxy| {Mxy}), close '
+                        'on line 62, rectangles of 38 by 76 and 76 by 38 (16|D2| {D2}) on line 86, and rectangles of '
+                        '60 by 96 and 96 by 60 (T2 {T2}) on line 98. The Mxy and D2 blobs are elongated and dead, '
+                        'the T2 blobs encased, and each flag flips if bit 31 of that square is read as 0 on one side '
+                        'of its products. Each pair closes in one gap, so lane 0 classifies one blob of it and lane 1 '
+                        'the other.',
         'queue_comb': 'Write-backs of one root pile up while record reads take the moment memories first '
                       '({lanes} lanes). '
                       '{teeth} seeded teeth 10 columns apart are joined by a bar on line 2 and run to line '
@@ -1481,6 +1657,8 @@ CASE_LIST = [
     ('queue_comb_dots', case_queue_comb_dots),
     ('queue_comb_stripes', case_queue_comb_stripes),
     ('queue_comb_four', lambda lanes: case_queue_comb(4, 'uudd', 3, 1517)),
+    ('lead_wrap', case_lead_wrap),
+    ('square_limbs', case_square_limbs),
 ]
 
 
