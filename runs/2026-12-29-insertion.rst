@@ -86,5 +86,61 @@ Probes on route-9, each in a folder of its own at 2 threads:
   gave -1.398 ns and -253.041 ns, with 559 failing endpoints against 619
   and no hold miss, read again on the written database.
 
-The figure that counts is that of the final database; the trunk stage has
-not run on a database of this step yet.
+Repair round and closure round
+------------------------------
+
+eco-11 is the repair round on route-9: sizing on the extraction to
+-0.348 ns (618 cells new, resized or moved, hold +0.031 ns), a full
+reroute with 37 antenna nets, and two antenna passes to 2 and 0. On its
+own extraction of ``9_final`` it reads -0.684 ns, -68.965 ns total, hold
++0.020 ns, 569 electrical violators against the flow's 1.20 ns transition
+limit and 0 antenna nets (eco-8 of the twelfth pass's tree 1 read
+-1.038 ns). The stage took 2 h 28 min, most of it in the full reroute.
+
+closure-7 is the closure round on eco-11's database. Its insertion step
+kept the same five steps as the probe on route-9, in another order::
+
+    insertion: latest clk sink 2.655 ns at u_labeler.stage_dark[5][1]/CLK
+    clkbuf_5_3_0_clk_regs  buf_8 -> buf_16   2.655 -> 2.590 ns
+    clkbuf_1_0_3_clk_regs  buf_8 -> buf_16   2.590 -> 2.527 ns
+    clkbuf_4_1_0_clk_regs  buf_8 -> buf_16   2.527 -> 2.471 ns
+    clkbuf_7_12_0_clk_regs buf_8 -> buf_16   2.471 -> 2.467 ns
+    clkbuf_3_0_1_clk       buf_8 -> buf_16   2.467 -> 2.419 ns
+    clk insertion after the passes: latest 2.419 ns, earliest 1.746 ns
+
+Setup stayed at -0.684 ns and the total went from -68.965 to -56.787 ns;
+hold went from +0.020 to +0.015 ns. The round's second part, with the
+0.5 ns port hold margin, sized to -0.278 ns, put 153 long-wire buffers in
+and repaired hold at 198 endpoints with 293 buffers; on the extraction
+(old wires for the new nets) it read -0.014 ns and hold +0.030 ns. On its
+global routes, without the port margin, it reads +0.724 ns, 0.000 ns total
+and -0.581 ns hold (613 cells new, resized or moved). closure-6 (tree 1)
+read +0.677 ns and -0.329 ns there; on the older RTL's closure-5 the
+global routes' -0.327 ns hold became -0.003 ns on the trunk stage's
+extraction (trunk-7). Whether the larger hold figure on global routes
+holds on the extraction is not known until the trunk stage's reading.
+
+Trunk stage, first part
+-----------------------
+
+trunk-8 is the trunk stage on closure-7's database. Its first part
+(``11_trunk_layers``, 33 min) moved 269 trunk cells off the Metal4 straps
+(212 mirrored, 57 moved, at most 47.46 um), unrouted 99,019 nets and made
+the global routes again in 117 extra iterations, twice giving up the
+rule's cost for one trunk net (GRT-0273 on ``clknet_4_3_0_clk_regs`` and
+``clknet_7_30_0_clk_regs``, two of the three nets of trunk-7). The first
+pass routed the 1,792 trunks alone in 259 s and left 13 markers, all on
+those two nets, where trunk-7's first pass left none: Metal4 wires across
+``u_labeler.u_prev_line`` (x = 436 to 1,122 um, y = 629 to 849 um) at
+x = 803, 812 and 838 um, shorts with the VDD and VSS straps and with the
+macro's obstruction at its edges. Both nets join a buffer below that macro
+(y = 611 and 614 um) to buffers above it (y = 883 and 932 um). No trunk
+was over the antenna ratio.
+
+Its second part (``11_trunk_cleanup``: the other nets around the trunks,
+then up to three mend rounds that route the trunks again with the rest
+fixed) was running at the end of the session and was stopped, so no
+trunk stage database of this pass exists yet, and the mend rounds have not
+run on these 13 markers.
+
+The figure that counts is that of the final database.

@@ -116,6 +116,13 @@ closure-6   groute    +0.677      0.000       -0.329     n/a        n/a    n/a  
 cts-12      cts       -0.312      -0.586      +0.030     n/a        n/a    n/a         tree 2, 2.774 ns max, fanout 8
 groute-11   groute    -0.195      -0.665      +0.021     0          n/a    n/a         tree 2, repaired, -1.195 before
 route-8     route     -1.389      -273.899    +0.001     0          0      n/a         tree 2, 90 antenna nets
+place-13    place     -0.160      -0.160      -0.671     0.0989     n/a    1.578       thirteenth pass, as place-12
+cts-13      cts       -0.312      -0.586      +0.030     n/a        n/a    n/a         tree 2, as cts-12
+groute-12   groute    -0.195      -0.665      +0.021     0          n/a    n/a         tree 2, as groute-11
+route-9     route     -1.389      -273.899    +0.001     0          0      n/a         as route-8, 21 iterations
+eco-11      final     -0.684      -68.965     +0.020     0          0      n/a         repair round, 2 antenna passes
+closure-7   groute    +0.724      0.000       -0.581     n/a        n/a    n/a         insertion step 2.655 to 2.419 ns
+trunk-8     groute    n/a         n/a         n/a        0          n/a    n/a         first pass: 13 markers, stopped
 ==========  ========  ==========  ==========  =========  =========  =====  ==========  ===============================
 
 From place-6 on, the flow times setup at the slow corner and hold at the
@@ -260,6 +267,12 @@ commit f7d477e and continues from route-7 in a worktree of that commit;
 tree 2 is the clock stage of commit 6f2f217 from place-12's database in a
 build folder of its own. The clock figures in the change column are the
 clock stage's estimates (``scripts/clock_tree_report.tcl``).
+
+place-13 onwards are the thirteenth pass (``2026-12-29-insertion.rst``):
+the flow of commit 10135a0 from synthesis with tree 2's clock stage, at 12
+threads, one stage target after the other in one build folder, with the
+closure round's insertion step of commit 875ebe0. place-13 to route-9
+repeated place-12, cts-12, groute-11 and route-8 exactly.
 
 cts-1 is the tree before the clock stage's own steps, read after the tree
 was built (its repair was stopped). groute-1 was stopped after about 70
