@@ -137,9 +137,22 @@ macro's obstruction at its edges. Both nets join a buffer below that macro
 (y = 611 and 614 um) to buffers above it (y = 883 and 932 um). No trunk
 was over the antenna ratio.
 
+A probe on the stage's global routes (``11_trunk_placed``) found the cause
+in the guides: of the 1,792 trunk nets, these two alone have guides on
+TopMetal1, and these cross the macro (x = 821 to 828 um, y = 605 to 864 um,
+and x = 806 to 814 um, y = 619 to 864 um). Every trunk net keeps the rule
+in the database. So where the global router gives up a trunk's rule for
+congestion it routes the net in the signal range, up to TopMetal1, while
+the first pass allows Metal4 and Metal5 only; over the macro Metal4 holds
+its supply pins and Metal5 runs across, so the router could not follow the
+guide. The mend rounds of the stage's second part route the trunks again
+on the same guides, so they are not expected to clear these markers; no
+mend has been made or run yet.
+
 Its second part (``11_trunk_cleanup``: the other nets around the trunks,
 then up to three mend rounds that route the trunks again with the rest
-fixed) was running at the end of the session and was stopped, so no
+fixed) was stopped 2 minutes in, since it could not end within the
+session, so no
 trunk stage database of this pass exists yet, and the mend rounds have not
 run on these 13 markers.
 
