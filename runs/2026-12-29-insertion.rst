@@ -156,4 +156,9 @@ session, so no
 trunk stage database of this pass exists yet, and the mend rounds have not
 run on these 13 markers.
 
+``runs/trunk8-excerpt.txt`` holds the log lines of eco-11, closure-7 and
+trunk-8 and the first pass's 13 markers, and ``runs/trunk8-first-pass.png``
+is trunk-8's ``11_trunk_layers`` database (Metal4, Metal5 and TopMetal1
+over the placement blockages; only the trunks are routed).
+
 The figure that counts is that of the final database.
